@@ -1,0 +1,491 @@
+Oboe-GMP specification
+======================
+
+Oboe-GMP is the client side of our mobile-backhaul OTN framer. It takes up to eight Gigabit
+Ethernet lanes (1000BASE-X, 1.25 Gbaud) from their SerDes, corrects the correctionField of
+PTP event messages by the time they spend inside the block, transcodes each lane to 64B/65B
+in transparent GFP (GFP-T) and maps it into its own ODU0 with the generic mapping procedure
+(GMP). The ODU0s leave on one 16-bit-per-lane bus to the ODU multiplexer to our east.
+
+The block is one flat level, ``oboe_gmp``, on sky130hd at 100 MHz, with one 512x32 mapping
+buffer per lane and two 256x32 timestamp macros. The lane count is the parameter ``LANES``
+(default 8, range 5 to 8). Mapping follows ITU-T G.709 (clause 17, Mapping of CBR signals
+with GMP, and Annex D, Generic mapping procedure), GFP follows ITU-T G.7041 (clause 8,
+Transparent mapped mode), the PCS follows IEEE 802.3 clause 36 and PTP follows IEEE 1588
+(clause 13, PTP message formats, and Annex E for UDP over IPv6).
+
+The ports and registers are defined in the interface description, and the review findings
+and their tests in the design review table.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rx_data[i] --> lane_frontend --FIFO--> lane_ingress --> lane_parser --> map_buffer (512x32)
+   (rx_clk[i])    align, SFD mark         clock monitor    8B/10B, PTP        |
+                                          SFD timestamp    tags, filing -> ts_store (2 x 256x32)
+                                                                              |
+   odu_data <-- odu_framer <-- gmp_engine <-- transcoder <-- ptp_correction <-+
+                FAS, PM, BIP   GFP, Cm, JC    64B/65B        residence, FCS
+
+Each lane's front end runs on its own ``rx_clk``. Everything from the FIFO read side on runs
+on ``core_clk``. The AHB-Lite slave runs on ``hclk``.
+
+Clocks and modes
+----------------
+
+================  ============  ==========  ==============================================
+Clock             Port          Period      Domain
+================  ============  ==========  ==============================================
+``core_clk``      core_clk      10.0 ns     everything but the front ends and the AHB side
+``rx_clk_0..7``   rx_clk[i]     15.998 ns   lane front end up to the FIFO write side
+``hclk``          hclk          20.0 ns     AHB-Lite slave and register file
+``scan_clk``      scan_clk      40.0 ns     every register, in scan shift only
+================  ============  ==========  ==============================================
+
+The rx period is 62.5 MHz plus 100 ppm. All functional clocks are asynchronous to each
+other. ``rx_clk`` stops on loss of lock and restarts without notice.
+
+There are two modes. In ``func`` the inputs ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, each clock root's ``clock_mux`` selects ``scan_clk``, every reset
+synchronizer is bypassed so ``rst_n`` drives every asynchronous reset, the SRAM chip
+selects are held inactive, and every register is part of one of 16 scan chains. Clock
+gates are ``sky130_fd_sc_hd__sdlclkp`` with their test enable on ``scan_en``.
+
+Every crossing between functional clocks is a two-register synchronizer, a Gray-coded
+FIFO pointer, or data held stable while a synchronized toggle says that it is valid. The
+constraints bound each crossing to one core period.
+
+Resets
+------
+
+Registers are reset asynchronously and leave reset synchronously to their own clock.
+Pure data registers (FIFO words, pipeline words, ToD copies) have no reset.
+
+==============  =================================================  ===========================
+Reset           Clears                                             Minimum length
+==============  =================================================  ===========================
+``rst_n``       every register of the core and rx domains,         100 ns (ten core cycles)
+                including the clock monitors; not the AHB side
+``hresetn``     the AHB slave and the register file only           two hclk cycles (40 ns)
+lane reset      one lane's data path (below)                       internal, 64 core cycles
+                                                                   at least
+==============  =================================================  ===========================
+
+``rst_n`` enters each domain through its own ``reset_sync``: asserted at once, released on
+the second edge of that domain's clock. ``hresetn`` is released synchronously to ``hclk``
+by the AMBA fabric, so it is used directly, and its recovery and removal are timed from the
+port. A reset of one domain alone behaves as follows.
+
+* ``rst_n`` alone: the core and all lanes restart as after power-up. ``odu_valid`` is 0
+  while it is low. The register file keeps its contents. While the core is in reset, an
+  AHB write waits (``hreadyout`` low) until the core has left reset and taken the settings,
+  and after every core reset the AHB side sends all settings to the core again. Status
+  registers read the last values that the core sent until the core sends new ones (within
+  one microsecond).
+* ``hresetn`` alone: the register file returns to its defaults, the AHB side sends those
+  defaults to the core, and the ODU0 output is unaffected except through the settings.
+  Status registers read zero until the core's next snapshot arrives.
+* Lane reset (from that lane's clock monitor) alone: see clock loss and restart below.
+  The other lanes and the register file are unaffected.
+
+The minimum lengths cover the longest synchronizer and handshake that each reset must
+clear: two edges of the slowest clock that the reset reaches (hclk, 40 ns) plus the
+settings handshake (five hclk cycles) for ``rst_n``, rounded up.
+
+Clock loss and restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a toggle register on its ``rx_clk``, reset by ``rst_n`` only. The core
+brings it in through a two-register synchronizer and keeps a three-deep history of the
+synchronized value. When the synchronized value and its history show three holds in a row
+(four equal samples), the monitor asserts the lane reset register. A running ``rx_clk``
+changes the synchronized toggle at least every second core cycle, so it never holds three
+times. At the worst sampling phase the lane reset is asserted 7 core cycles (70.5 ns) after
+the last ``rx_clk`` edge, within the required 8 cycles (80 ns).
+
+The lane reset register clears the rx side through the asynchronous clear of the lane's rx
+``reset_sync``, and the core side of the lane by a synchronous clear on the next core
+edge. The synchronous clear keeps every path from the lane reset into shared logic (the
+timestamp arbiters, the status snapshot) an ordinary timed path.
+
+The lane reset covers the front end and FIFO, the FIFO read side, the timestamp queue, the
+parser, the mapping buffer pointers, the timestamp filing and read pointers of the lane,
+and the egress data stages (correction, transcoder, GFP framer buffer). It does not cover
+the clock monitor, the rx toggle and its reset synchronizer, the lane's setting copies, or
+the GMP overhead (Cm, JC, PSI, CSF) and the ODU0 framing.
+
+The monitor counts windows of four core cycles. It releases the lane reset after 16
+consecutive windows that each saw a change of the synchronized toggle (64 cycles). The rx
+side leaves reset on the second ``rx_clk`` edge after that, and the core side at once. The
+lane then re-aligns, refills its mapping buffer to the set point and starts mapping.
+
+While the lane is in reset and until it maps again, its OPU0 carries the replacement
+signal: GFP idle frames at the nominal Cm of 14407, with client signal fail (CSF) set in
+the PSI. The frame, FAS, MFAS, PM and JC bytes continue unbroken. Valid ODU0 returns within
+three ODU0 frames (295 us) of the first ``rx_clk`` edge, while the other lanes stay exact.
+
+Lane front end
+--------------
+
+Bits arrive on ``rx_data[20i+19:20i]`` in time order from bit 0 (first) to bit 19. A code
+group is ten bits ``abcdeifghj``, ``a`` first, so it is the 10-bit number with ``a`` in
+bit 0. For example the SFD byte 0xD5 (D21.6) is ``0x195`` and the preamble byte 0x55
+(D21.2) is ``0x295`` in either running disparity.
+
+The front end registers each raw word at the pins. It forms a 40-bit window from the
+previous and the current raw word (previous in bits 0 to 19) and takes the aligned word as
+the 20 bits starting at the current offset ``k`` (0 to 19). Character 0 of the aligned word
+is its bits 0 to 9. A comma is the 7-bit pattern ``0011111`` or ``1100000`` in bits
+``abcdeif`` of a code group. If a comma starts at some offset other than ``k`` in two
+aligned words in a row, and at the same offset both times, the offset moves there for the
+next word. After reset ``k`` is 0. In 1000BASE-X commas sit on even code groups, so this
+puts every comma, and so every ``/S/``, in character 0.
+
+A character is marked as SFD when it is ``0x195`` and the character before it is
+``0x295``. The aligned word, its SFD mark and the two code groups form a 21-bit FIFO word.
+The FIFO has eight entries and Gray-coded pointers. At each SFD mark the front end also
+flips an SFD toggle and sets an early bit, which says that the SFD code group had fully
+arrived one raw word earlier (its last bit was in the previous raw word). Both are held
+until the next SFD, so the core samples the early bit when it sees the toggle change.
+
+Timestamps
+----------
+
+``tod`` is a 64-bit time of day in units of 2^-16 ns (the scale of correctionField). The
+timing block updates it for every core cycle, and the block takes the value registered at a
+core edge as the time of that edge. ``tod_spine`` registers it at the pins and carries it
+to the lanes and the east band through a register chain. Each tap adds 655360 (10 ns) for
+each register between the pins and itself, so every tap gives the time of the current edge.
+
+The ingress time of a frame is the ``rx_clk`` edge at which the pins' input register
+captures the raw word that holds the last bit of the SFD code group. The core captures the
+ToD when it sees the synchronized SFD toggle change and files into the lane's two-entry
+timestamp queue
+
+    ``ts = tod_capture - INGRESS_LATENCY - 16 ns x early - serdes_latency``
+
+``INGRESS_LATENCY`` is the front end's register stages in rx periods (16 ns each) plus the
+mean delay of the toggle synchronizer, as the RTL states next to its value.
+``serdes_latency`` is the lane's SERDES_LATENCY register. The timestamp is accurate to
+one core cycle.
+
+The parser pops exactly one entry for each FIFO word with an SFD mark, four words after
+that word (or at the frame's end if that comes first), so that the toggle path has
+certainly delivered it. If the queue is empty at the pop, the parser empties it and the
+frame has no timestamp.
+
+Parser
+------
+
+Two 8B/10B decoders, chained through the running disparity, decode each FIFO word into two
+characters. A character is nine bits, a control flag and a byte. A code group that is not
+in the code table for the current running disparity is a code error, decoded as the control
+character ``0x100`` (flag 1, byte 0). The running disparity after a code group is positive
+if it has more ones than zeros, negative if fewer, and unchanged if equal, and after a code
+error it follows the same rule. Valid control characters are K28.0 to K28.7 (0x1C, 0x3C,
+0x5C, 0x7C, 0x9C, 0xBC, 0xDC, 0xFC), K23.7 (0xF7), K27.7 (0xFB), K29.7 (0xFD) and K30.7
+(0xFE).
+
+Every character, idle or not, is written to the lane's mapping buffer, two to a word. The
+parser also follows frames:
+
+* A frame starts at ``/S/`` (K27.7). Its data starts after the first 0xD5 data byte within
+  the next seven characters. Byte offsets below count from the destination address (0).
+* The frame ends at the first control character after its start. It ends well if that is
+  ``/T/`` (K29.7). Its FCS is the four bytes before ``/T/``; the frame is bad if the CRC-32
+  residue over its bytes is not 0xC704DD7B.
+* At offset 12 the type is read. 0x8100 and 0x88A8 are VLAN tags, and up to two are skipped
+  (four bytes each).
+* IPv4 (0x0800): version 4, header length IHL x 4 bytes, protocol 17, and a fragment
+  offset of zero. Later fragments carry no UDP header and are never edited.
+* IPv6 (0x86DD): version 6 and next header 17. Extension headers are not followed.
+* UDP destination port 319 marks an event port. The PTP header follows the 8-byte UDP
+  header. messageType is the low nibble of PTP byte 0, and 0 to 3 (Sync, Delay_Req,
+  Pdelay_Req, Pdelay_Resp) are event messages. correctionField is PTP bytes 8 to 15, most
+  significant first.
+
+The parser tags mapping-buffer words as follows. A 16-bit field at an even frame offset
+lies in one word, or across two words when the frame starts in character 1 (odd frames).
+
+==========  ==========================================================================
+Tag         Set on
+==========  ==========================================================================
+sof         the word that holds the frame's SFD (0xD5)
+eof         the word that holds the frame's ending control character
+cksum       the word that holds the first byte of the UDP checksum of every IPv4 UDP
+            frame to port 319 (known two words earlier, before messageType)
+cf          the word that holds correctionField byte 0 of an event message that has a
+            timestamp, when PTP correction is enabled for the lane
+v6trail     the word that holds the first of the two octets that IEEE 1588 Annex E
+            appends to a message over UDP and IPv6, for a frame with a cf tag, when the
+            UDP length is at least 8 + messageLength + 2; the octets are the last two of
+            the UDP payload
+index       on the cf word, the filing index (five bits)
+badfcs      on the eof word of a frame that ended with /T/ and a bad CRC
+==========  ==========================================================================
+
+For each cf tag the parser files exactly one entry into the timestamp store at address
+``{lane, index}``: the frame's ingress timestamp minus the received correctionField, as a
+64-bit two's complement value. Bytes of the field that the frame did not carry (it ended
+inside the field) count as zero. The index counts filings per lane, modulo 32. Filing the
+difference lets the egress compute the new field before the field's first word arrives.
+
+Mapping-buffer word
+~~~~~~~~~~~~~~~~~~~
+
+=========  ===================================================================
+Bits       Contents
+=========  ===================================================================
+8:0        character 0 (bit 8 is the control flag)
+17:9       character 1
+18         sof
+19         eof
+20         cksum
+21         cf
+22         v6trail
+27:23      index
+28         badfcs
+31:29      zero
+=========  ===================================================================
+
+The buffer's set point is 256 words. The parser writes up to one word a cycle against an
+average of 0.625, so the write side has headroom.
+
+Egress
+------
+
+Residence time and correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The egress time of a frame is the core edge at which the east output register loads the
+byte that carries the frame's SFD. The residence time is the egress time minus the ingress
+time, pin to pin. One cycle after the egress event the correction stage captures the ToD
+of that edge (a copy delayed to match) and, with the lane's next filed entry ``F``,
+computes
+
+    ``new_cf = tod_egress - F = old_cf + residence``
+
+The correction stage prefetches the lane's entries in filing order. At the cf word it
+takes the entry and replaces the eight field bytes with ``new_cf``, most significant
+first. The correctionField starts at least 50 bytes after the SFD. The SFD has left at
+least three cycles before the field reaches the edit stage, which an assertion checks on
+every edited frame. If an entry has not arrived when its cf word needs it, the read side
+of the mapping buffer stalls.
+
+Other edits of the same frame:
+
+* A cksum word's two checksum bytes are cleared (IPv4 allows a zero UDP checksum).
+* A v6trail word's two octets ``T`` are replaced by ``T + S_old + ~S_new`` in one's
+  complement arithmetic (end-around carry), where ``S`` is the one's complement sum of the
+  four 16-bit words of the field before and after the edit. The UDP checksum then stays
+  valid.
+* A frame that had a cksum or cf tag and ends with ``/T/`` gets a new FCS: the Ethernet
+  CRC-32 of its bytes as they leave, inverted in all 32 bits if the parser found the
+  received FCS bad. Every other frame passes unchanged.
+
+A frame that ends inside its field keeps the bytes that were edited before the end and
+gets no new FCS.
+
+64B/65B transcoding
+~~~~~~~~~~~~~~~~~~~
+
+Every eight characters of the lane, in order, form one 65-bit block (G.7041, clause 8.1).
+If all eight are data, the flag is 0 and the block is the eight bytes in order. Otherwise
+the flag is 1, and the control characters come first in their original order, each as one
+byte ``{last, position[2:0], code[3:0]}``, followed by the data bytes in their original
+order. ``last`` is 1 on the last control byte of the block, ``position`` is the
+character's place (0 to 7) among the eight, and the code is
+
+=====  ======  =====  ======  =====  ======  =====  ==========
+Code   Char    Code   Char    Code   Char    Code   Char
+=====  ======  =====  ======  =====  ======  =====  ==========
+0x0    K28.0   0x4    K28.4   0x8    K23.7   0xC    code error
+0x1    K28.1   0x5    K28.5   0x9    K27.7   0xD    unused
+0x2    K28.2   0x6    K28.6   0xA    K29.7   0xE    unused
+0x3    K28.3   0x7    K28.7   0xB    K30.7   0xF    unused
+=====  ======  =====  ======  =====  ======  =====  ==========
+
+Eight blocks form a superblock of 67 bytes: the eight 8-byte blocks, one byte of flags
+(block 0's flag in bit 7) and a CRC-16 over those 65 bytes, most significant byte first.
+The CRC-16 has the generator x^16 + x^15 + x^12 + x^10 + x^4 + x^3 + x^2 + x + 1, a zero
+start, no final inversion, and bytes fed most significant bit first.
+
+GFP-T frames
+~~~~~~~~~~~~
+
+Each superblock travels in one GFP-T frame of 75 bytes, 15/16 of the client's line rate:
+
+=========  =========================================================================
+Bytes      Contents
+=========  =========================================================================
+0 to 1     PLI, 0x0047 (71 bytes of payload area)
+2 to 3     cHEC, the CRC-16 of the PLI (generator x^16 + x^12 + x^5 + 1, zero start)
+4 to 5     payload type: 0x00 (PTI 000, PFI 0, EXI 0000) and UPI 0x06
+6 to 7     tHEC, the CRC-16 of bytes 4 and 5
+8 to 74    the superblock
+=========  =========================================================================
+
+The four core-header bytes are XORed with 0xB6, 0xAB, 0x31, 0xE0. The payload area (bytes
+4 to 74) is scrambled with the self-synchronous x^43 + 1 scrambler, most significant bit of
+each byte first, whose state runs on across frames. A GFP idle frame is the four bytes
+0xB6, 0xAB, 0x31, 0xE0 (an all-zero core header after the XOR) and leaves the scrambler
+alone.
+
+The lane maps a continuous stream of GFP frames. At each frame boundary it starts a GFP-T
+frame if the lane is mapping and its buffer holds at least 32 words, and an idle frame
+otherwise. A lane starts mapping when its buffer first reaches the set point after its
+lane reset and while MAP_ENABLE is set, and stops at its next lane reset or when
+MAP_ENABLE is cleared. A stopped lane sends idle frames and CSF.
+
+GMP and Cm
+~~~~~~~~~~
+
+The OPU0 payload is columns 17 to 3824 of the four rows, 15232 bytes, counted ``j = 1``
+to 15232 in row order. With ``Cm`` GFP bytes in a frame, byte ``j`` carries the next GFP
+byte if ``(j x Cm) mod 15232 < Cm``, and is a stuff byte (0x00) otherwise (G.709 Annex D).
+
+``Cm`` is counted in GFP bytes from the client phase and the buffer's error from its set
+point. At each ODU0 frame start the engine takes the number ``W`` of characters written to
+the lane's buffer during the frame that just ended and the buffer fill ``L`` in words:
+
+* ``A = 75 x W + R``, the phase in 1/64 GFP bytes, where ``R`` (0 to 63) is the remainder
+  kept from the last frame; ``P = A >> 6`` and the new ``R = A mod 64``.
+* ``E = ((L - 256) x 150) >>> 6``, the fill error in GFP bytes (arithmetic shift).
+* ``Cm = P + (E >>> 3)``, limited to 14390 to 14424.
+
+If the lane was not mapping for the whole of the frame that just ended, ``Cm`` is 14407
+instead. The ``Cm`` computed at the start of frame ``i`` is sent in the JC bytes of frame
+``i`` and used for the payload of frame ``i + 1``. The nominal value is 14407.3 (125 M
+characters a second over a 98.354 us frame is 12294.2 characters, times 75/64), and
++-100 ppm on the client with +-20 ppm on the ODU0 gives 14405.6 to 14409.0.
+
+=========================  =========================================================
+OPU0 overhead byte         Contents
+=========================  =========================================================
+JC1 (row 1, column 16)     Cm bits 13 to 6
+JC2 (row 2, column 16)     Cm bits 5 to 0, then II, then DI
+JC3 (row 3, column 16)     CRC-8 of JC1 and JC2 (x^8 + x^3 + x^2 + 1, zero start)
+JC4 to JC6 (rows 1 to 3,   zero: the lane reports no phase finer than one byte
+column 15)                 (sum of CnD is zero, and so is its CRC)
+PSI (row 4, column 15)     PSI[MFAS]: PSI[0] = 0x07, PSI[2] = 0x80 during CSF, else 0
+row 4, column 16           zero
+=========================  =========================================================
+
+II is 1 when the new Cm is one above the last frame's, DI when it is one below. Cm is
+sent plainly in every frame.
+
+ODU0 frame
+~~~~~~~~~~
+
+``odu_framer`` keeps one ODU0 timing for all lanes. ``odu_valid`` is high in 486 of every
+625 core cycles, in cycle ``c`` (counted 0 to 624 from reset) when
+``(c x 486) mod 625 < 486``, which gives 155.52 MB/s at two bytes a cycle. All bits of
+``odu_valid`` are equal. A frame is four rows of 3824 columns, 7648 valid cycles. Valid
+word ``w`` (0 to 1911) of a row carries columns ``2w + 1`` (bits 15 to 8 of the lane's
+slice) and ``2w + 2`` (bits 7 to 0). ``odu_fs`` is high with the first word of each frame.
+The first valid cycle after a core reset starts a frame with MFAS 0.
+
+===============================  ======================================================
+Columns                          Contents
+===============================  ======================================================
+row 1, columns 1 to 6            FAS: 0xF6 0xF6 0xF6 0x28 0x28 0x28
+row 1, column 7                  MFAS, counting frames modulo 256
+row 3, column 11                 PM BIP-8: the XOR of every byte of columns 15 to 3824
+                                 of this lane two frames earlier (zero after reset)
+row 3, column 12                 PM status: 0x01 (STAT 001)
+all other bytes of columns 1     zero
+to 14
+columns 15 and 16                OPU0 overhead (above)
+columns 17 to 3824               OPU0 payload
+===============================  ======================================================
+
+Egress pipeline
+~~~~~~~~~~~~~~~
+
+The path from the mapping-buffer read to the east pins is 16 register stages. A 64B/65B
+block cannot give its first byte before all eight characters are known, and its bytes can
+straddle the eight-word overhead gap at a row start, so we read the bound as 16 register
+stages from the read-address register to the east output register, plus the time that a
+byte waits in the GFP framer buffer for its payload slot.
+
+=========  =================================================================
+Stages     Work
+=========  =================================================================
+1          read address and chip select registered into the macro
+2          read data (valid half a cycle after the edge) captured beside it
+3 to 6     correction: field replace, checksum, CRC-32, FCS insert
+7 to 10    transcoder: four words gathered, control codes ordered, block
+11 to 13   GFP framer buffer, GMP data or stuff, word with OPU overhead
+14 to 16   lane output register, a register midway east, east output register
+=========  =================================================================
+
+The GMP engine works from a calendar that ``odu_framer`` sends ahead of the east output
+register, so it knows the payload bytes of coming cycles and reads a block's four words
+back to back just in time. The lane's LATENCY field reports the worst time, in core cycles,
+from the read of an SFD word to the SFD's egress, and the testbench prints it.
+
+Area, floorplan and clocks
+--------------------------
+
+Utilization is measured on the final layout as standard-cell area (taps included, fill
+and decap not) plus macro area, over the core area, and must be 55%.
+
+=======================================  ==========  =========================================
+Item                                     Area mm2    Note
+=======================================  ==========  =========================================
+8 mapping buffers, 683.1 x 416.5 um      2.276
+2 timestamp macros, 479.8 x 397.5 um     0.381
+synthesized logic                        0.92        at most, checked at the first synthesis
+scan, taps (15 um rule), tree, repair    0.20        about
+final cells and macros                   3.78
+core at 55%                              6.87        about 3210 x 2140 um
+=======================================  ==========  =========================================
+
+The die is 1.5 wide to 1 tall and cut into vertical bands that follow the data from west
+to east.
+
+============  ==============================================================================
+x (um)        Contents
+============  ==============================================================================
+0 to 300      front end, ingress and parser of every lane, each in the 267 um slot beside
+              its pins; timestamp write arbiter
+300 to 1003   column A: mapping buffers of lanes 0, 2, 4, 6 with 10 um halos
+1003 to 1320  column gap: egress of lanes 0, 2, 4, 6; ToD spine; core_clk trunk
+1320 to 2023  column B: mapping buffers of lanes 1, 3, 5, 7
+2023 to 3210  egress of lanes 1, 3, 5, 7; timestamp macros (north); framer and east output
+              registers (east edge); AHB slave and registers (north-east)
+============  ==============================================================================
+
+Row ``r`` of each macro column holds lanes ``2r`` and ``2r + 1`` level with their pins, at a
+pitch of about 535 um. Every mapping buffer is placed R0, so its write pins face down and
+left and its read pins up and right, and about 100 um channels remain between rows for the
+buses that cross the other column. The power grid is met1 rails, met4 vertical and met5
+horizontal straps, with met5 straps across every macro, fed from met5 supply pins on the
+west and east edges, and sized for 1.5% static drop per rail against a limit of 2%.
+
+The ``core_clk`` pin and its mux sit on the north edge above the column gap. The trunk runs
+south through the gap and branches along the row channels and bands, aiming at 4.0 ns
+insertion and 0.4 ns skew at the slow corner (limits 4.5 and 0.6). The SRAM clock pins are
+balanced with the registers. Each ``rx_clk`` tree stays in its lane's slot (aim 2.5 ns,
+limit 3.5). ``scan_clk`` enters on the south edge and is balanced at the registers in
+shift, with its branches into the rx and hclk muxes delayed to match the core tree.
+
+Timing budgets
+--------------
+
+======================  =================================================================
+Interface               Budget
+======================  =================================================================
+rx_data (west)          input 4.5 ns min, 8.0 ns max from the ``rx_clk[i]`` pin; the SerDes
+                        launches mid-period, so about 8 ns remain for the input register
+tod (north)             input 5.0 ns on core_clk; the pin register leaves 5 ns
+odu_* (east)            registered, output 4.5 ns, hold 0.3 ns
+AHB (north)             9 ns in and 8 ns out on hclk
+scan (south)            10 ns in and out on scan_clk, in shift only
+crossings               one core period (10 ns), with set_max_delay -ignore_clock_latency
+======================  =================================================================
+
+Setup is met at ss_100C_1v60 with 3% uncertainty on every clock, hold at ss and ff with
+50 ps, with 5% OCV and 10% on the SRAMs, whose timing rests on typical-only models.
