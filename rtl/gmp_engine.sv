@@ -1,0 +1,671 @@
+// GFP-T framing and GMP mapping of one lane, egress stages 11 to 14, with Cm, JC and PSI.
+//
+// Two cycles after the calendar slot we know which of its payload bytes carry data, and a sequencer
+// walks the stream of GFP-T and idle frames to give each data byte its source, a header constant or the
+// framer buffer. At the first byte of a 64B/65B block the read request goes out twelve cycles later, so
+// the block reaches the framer buffer (stage 11) the cycle before that byte is taken. The byte sources
+// wait in a delay line for the take, then the bytes are scrambled (stage 13) and placed with the OPU0
+// overhead in the lane output register (stage 14).
+module gmp_engine
+  import oboe_pkg::*;
+(
+  input  logic               core_clk,
+  input  logic               core_rst_n,
+  input  logic               lane_clear,
+  input  logic               map_enable,
+  input  logic               lane_reset,
+  input  logic               cal_valid,
+  input  logic [1:0]         cal_row,
+  input  logic [10:0]        cal_word,
+  input  logic               cal_fs,
+  input  logic [7:0]         cal_mfas,
+  output logic [15:0]        lane_word,
+  output logic               lane_sfd,
+  output logic [13:0]        cm,
+  output logic               mapping,
+  output logic               csf,
+  output logic [7:0]         latency,
+  input  logic               written,
+  input  logic [9:0]         fill,
+  input  logic signed [10:0] read_spare,
+  input  logic               read_ready,
+  output logic               block_request,
+  input  logic               block_valid,
+  input  logic [63:0]        block_bytes,
+  input  logic [7:0]         block_sfd,
+  input  logic               trailer_valid,
+  input  logic [23:0]        trailer_bytes,
+  input  logic [7:0]         sfd_latency
+);
+
+  // cycles from the sequencer register to the read request, and to the take from the framer buffer
+  localparam int REQUEST_DELAY = 12;
+  localparam int TAKE_DELAY = 24;
+
+  localparam logic [1:0] SLOT_OTHER = 2'd0;
+  localparam logic [1:0] SLOT_OVERHEAD = 2'd1;
+  localparam logic [1:0] SLOT_PAYLOAD = 2'd2;
+
+  // byte sources
+  localparam logic [3:0] SOURCE_STUFF = 4'd0;
+  localparam logic [3:0] SOURCE_BUFFER = 4'd1;
+  localparam logic [3:0] SOURCE_HEADER = 4'd2;
+  localparam logic [3:0] SOURCE_IDLE = 4'd10;
+
+  // GFP-T frame: 75 bytes, 71 after the core header
+  localparam int GFPT_LAST = 74;
+  localparam int IDLE_LAST = 3;
+  localparam int SUPERBLOCK_FIRST = 8;
+  localparam int TRAILER_FIRST = 72;
+
+  // PLI 0x0047 and its cHEC 0x3823 under the core-header mask B6 AB 31 E0, then type 0x0006 and its
+  // tHEC 0x60C6
+  localparam logic [63:0] GFPT_HEADER = 64'hB6EC09C3_000660C6;
+  localparam logic [31:0] IDLE_FRAME = 32'hB6AB31E0;
+
+  localparam int PAYLOAD_BYTES = OPU_PAYLOAD_BYTES;
+
+  // Mapping state
+  logic mapping_q;
+  logic armed_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mapping_q <= 1'b0;
+      armed_q <= 1'b1;
+    end else if (lane_reset) begin
+      mapping_q <= 1'b0;
+      armed_q <= 1'b1;
+    end else if (!map_enable) begin
+      mapping_q <= 1'b0;
+      armed_q <= 1'b1;
+    end else if (armed_q && fill >= 10'(BUFFER_SET_POINT)) begin
+      mapping_q <= 1'b1;
+      armed_q <= 1'b0;
+    end
+  end
+
+  assign mapping = mapping_q;
+  assign csf = !mapping_q;
+  assign latency = sfd_latency;
+
+  // Calendar register
+  logic        k1_valid_q;
+  logic [1:0]  k1_row_q;
+  logic [10:0] k1_word_q;
+  logic        k1_fs_q;
+  logic [7:0]  k1_mfas_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      k1_valid_q <= 1'b0;
+      k1_fs_q <= 1'b0;
+    end else begin
+      k1_valid_q <= cal_valid;
+      k1_fs_q <= cal_valid && cal_fs;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    k1_row_q <= cal_row;
+    k1_word_q <= cal_word;
+    k1_mfas_q <= cal_mfas;
+  end
+
+  logic frame_start;
+  logic payload_slot;
+  logic overhead_slot;
+
+  assign frame_start = k1_valid_q && k1_fs_q;
+  assign payload_slot = k1_valid_q && k1_word_q >= 11'd8;
+  assign overhead_slot = k1_valid_q && k1_word_q == 11'd7;
+
+  // Cm of each frame
+  // W and L are taken at the calendar's frame start. The Cm worked out here is sent in this frame's JC
+  // bytes and carries the payload of the next frame.
+  logic [13:0] write_count_q;
+  logic [13:0] frame_words_q;
+  logic [9:0]  frame_fill_q;
+  logic        whole_q;
+  logic        frame_whole_q;
+  logic [5:0]  remainder_q;
+  logic [4:0]  cm_step_q;
+  logic [21:0] phase_high_q;
+  logic [21:0] phase_low_q;
+  logic [21:0] phase_q;
+  logic signed [17:0] error_high_q;
+  logic signed [17:0] error_low_q;
+  logic signed [17:0] error_q;
+  logic signed [17:0] cm_raw_q;
+  logic [13:0] cm_q;
+  logic [13:0] cm_last_q;
+  logic [13:0] payload_cm_q;
+  logic [7:0]  jc1_q;
+  logic [7:0]  jc2_q;
+  logic [7:0]  jc3_q;
+  logic [13:0] cm_next;
+  logic signed [10:0] fill_error;
+
+  assign fill_error = $signed({1'b0, frame_fill_q}) - 11'sd256;
+
+  always_comb begin
+    if (!frame_whole_q) begin
+      cm_next = 14'(CM_NOMINAL);
+    end else if (cm_raw_q < 18'sd14390) begin
+      cm_next = 14'(CM_MIN);
+    end else if (cm_raw_q > 18'sd14424) begin
+      cm_next = 14'(CM_MAX);
+    end else begin
+      cm_next = cm_raw_q[13:0];
+    end
+  end
+
+  // JC3, x^8 + x^3 + x^2 + 1 over JC1 and JC2, most significant bit first
+  function automatic logic [7:0] jc_crc(input logic [15:0] jc);
+    logic [7:0] value;
+    value = '0;
+    for (int i = 15; i >= 0; i--) begin
+      value = {value[6:0], 1'b0} ^ (8'h0D & {8{value[7] ^ jc[i]}});
+    end
+    return value;
+  endfunction
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_count_q <= '0;
+      frame_words_q <= '0;
+      frame_fill_q <= 10'(BUFFER_SET_POINT);
+      whole_q <= 1'b0;
+      frame_whole_q <= 1'b0;
+      remainder_q <= '0;
+      cm_step_q <= '0;
+      cm_q <= 14'(CM_NOMINAL);
+      cm_last_q <= 14'(CM_NOMINAL);
+      payload_cm_q <= 14'(CM_NOMINAL);
+      jc1_q <= '0;
+      jc2_q <= '0;
+      jc3_q <= '0;
+    end else begin
+      cm_step_q <= {cm_step_q[3:0], frame_start};
+      if (frame_start) begin
+        write_count_q <= {13'd0, written};
+        frame_words_q <= write_count_q;
+        frame_fill_q <= fill;
+        frame_whole_q <= whole_q;
+        whole_q <= mapping_q;
+        payload_cm_q <= cm_q;
+      end else begin
+        write_count_q <= write_count_q + {13'd0, written};
+        whole_q <= whole_q && mapping_q;
+      end
+      if (cm_step_q[2]) begin
+        remainder_q <= phase_q[5:0];
+      end
+      if (cm_step_q[3]) begin
+        cm_last_q <= cm_q;
+        cm_q <= cm_next;
+      end
+      if (cm_step_q[4]) begin
+        jc1_q <= cm_q[13:6];
+        jc2_q <= {cm_q[5:0], cm_q == cm_last_q + 14'd1, cm_q == cm_last_q - 14'd1};
+        jc3_q <= jc_crc({cm_q[13:6], cm_q[5:0], cm_q == cm_last_q + 14'd1, cm_q == cm_last_q - 14'd1});
+      end
+    end
+  end
+
+  // A = 150 x words + R and E = (L - 256) x 150, each as two partial sums and a final add
+  always_ff @(posedge core_clk) begin
+    if (cm_step_q[0]) begin
+      phase_high_q <= ({8'd0, frame_words_q} << 7) + ({8'd0, frame_words_q} << 4);
+      phase_low_q <= ({8'd0, frame_words_q} << 2) + ({8'd0, frame_words_q} << 1) + {16'd0, remainder_q};
+      error_high_q <= (18'(fill_error) <<< 7) + (18'(fill_error) <<< 4);
+      error_low_q <= (18'(fill_error) <<< 2) + (18'(fill_error) <<< 1);
+    end
+    if (cm_step_q[1]) begin
+      phase_q <= phase_high_q + phase_low_q;
+      error_q <= error_high_q + error_low_q;
+    end
+    if (cm_step_q[2]) begin
+      cm_raw_q <= $signed({2'b00, phase_q[21:6]}) + (error_q >>> 9);
+    end
+  end
+
+  assign cm = cm_q;
+
+  // Data and stuff, two payload bytes a cycle
+  // sigma = (j x Cm) mod 15232 for the last byte j, and byte j carries data when adding Cm wraps. Since
+  // 2 x Cm is above 15232, every pair of bytes wraps once or twice.
+  logic [13:0] sigma_q;
+  logic [13:0] first_limit_q;
+  logic [13:0] second_limit_q;
+  logic [13:0] pair_step_q;
+  logic        data_one;
+  logic        data_two;
+  logic        wraps_twice;
+  logic [13:0] sigma_next;
+
+  always_ff @(posedge core_clk) begin
+    first_limit_q <= 14'(PAYLOAD_BYTES) - payload_cm_q;
+    second_limit_q <= 14'(2 * PAYLOAD_BYTES) - {payload_cm_q[12:0], 1'b0};
+    pair_step_q <= {payload_cm_q[12:0], 1'b0} - 14'(PAYLOAD_BYTES);
+  end
+
+  always_comb begin
+    data_one = sigma_q >= first_limit_q;
+    wraps_twice = sigma_q >= second_limit_q;
+    data_two = wraps_twice || !data_one;
+    sigma_next = wraps_twice ? sigma_q - second_limit_q : sigma_q + pair_step_q;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sigma_q <= '0;
+    end else if (frame_start) begin
+      sigma_q <= '0;
+    end else if (payload_slot) begin
+      sigma_q <= sigma_next;
+    end
+  end
+
+  // Slot register
+  logic       k2_valid_q;
+  logic [1:0] k2_kind_q;
+  logic [1:0] k2_row_q;
+  logic [1:0] k2_data_q;
+  logic [7:0] psi_mfas_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      k2_valid_q <= 1'b0;
+      k2_kind_q <= SLOT_OTHER;
+      k2_data_q <= '0;
+    end else begin
+      k2_valid_q <= k1_valid_q;
+      k2_kind_q <= payload_slot ? SLOT_PAYLOAD : overhead_slot ? SLOT_OVERHEAD : SLOT_OTHER;
+      k2_data_q <= payload_slot ? {data_one, data_two} : 2'b00;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    k2_row_q <= k1_row_q;
+    if (overhead_slot && k1_row_q == 2'd3) begin
+      psi_mfas_q <= k1_mfas_q;
+    end
+  end
+
+  // GFP frame sequencer
+  // The slot's bytes sit at the current position p, at p + 1, or at the start of the next frame. Every
+  // test below looks at p itself, so the two steps of a slot stay shallow.
+  function automatic logic [3:0] byte_source(input logic gfpt, input logic [6:0] position);
+    if (!gfpt) begin
+      return SOURCE_IDLE + {2'd0, position[1:0]};
+    end else if (position < 7'(SUPERBLOCK_FIRST)) begin
+      return SOURCE_HEADER + position[3:0];
+    end
+    return SOURCE_BUFFER;
+  endfunction
+
+  function automatic logic block_first(input logic [6:0] position);
+    return position >= 7'(SUPERBLOCK_FIRST) && position < 7'(TRAILER_FIRST) && position[2:0] == 3'd0;
+  endfunction
+
+  logic        gfpt_q;
+  logic [6:0]  position_q;
+  logic [6:0]  position_after;
+  logic        gfpt_ok_q;
+  logic        dead_q;
+  logic        payload_now;
+  logic        take_one;
+  logic        take_two;
+  logic        gfpt_here;
+  logic        last_here;
+  logic        last_after;
+  logic        gfpt_next;
+  logic [6:0]  position_next;
+  logic [3:0]  source_first;
+  logic [3:0]  source_second;
+  logic        block_start;
+  logic        frame_boundary;
+
+  assign payload_now = k2_valid_q && k2_kind_q == SLOT_PAYLOAD;
+  assign take_one = payload_now && k2_data_q[1];
+  assign take_two = payload_now && k2_data_q[0];
+  assign position_after = position_q + 7'd1;
+
+  always_comb begin
+    gfpt_here = position_q == '0 ? gfpt_ok_q : gfpt_q;
+    last_here = gfpt_here ? position_q == 7'(GFPT_LAST) : position_q == 7'(IDLE_LAST);
+    last_after = gfpt_here ? position_q == 7'(GFPT_LAST - 1) : position_q == 7'(IDLE_LAST - 1);
+
+    source_first = take_one ? byte_source(gfpt_here, position_q) : SOURCE_STUFF;
+    source_second = SOURCE_STUFF;
+    block_start = take_one && gfpt_here && block_first(position_q);
+    frame_boundary = take_one && position_q == '0;
+    if (take_two) begin
+      if (!take_one) begin
+        source_second = byte_source(gfpt_here, position_q);
+        block_start = gfpt_here && block_first(position_q);
+        frame_boundary = position_q == '0;
+      end else if (last_here) begin
+        source_second = byte_source(gfpt_ok_q, 7'd0);
+        frame_boundary = 1'b1;
+      end else begin
+        source_second = byte_source(gfpt_here, position_after);
+        block_start = block_start || (gfpt_here && block_first(position_after));
+      end
+    end
+
+    gfpt_next = gfpt_here;
+    position_next = position_q;
+    if (take_one && take_two) begin
+      if (last_here) begin
+        gfpt_next = gfpt_ok_q;
+        position_next = 7'd1;
+      end else begin
+        position_next = last_after ? 7'd0 : position_q + 7'd2;
+      end
+    end else if (take_one || take_two) begin
+      position_next = last_here ? 7'd0 : position_after;
+    end else begin
+      gfpt_next = gfpt_q;
+    end
+  end
+
+  // A lane reset drops the blocks of the GFP-T frame in flight, so no more are asked for until it ends.
+  logic [3:0]  request_count_q;
+  logic        request_new;
+
+  // The count starts at the first register of the line, a cycle late. No frame boundary comes within
+  // five cycles of a block request, so the frame decision never sees the gap.
+  logic signed [11:0] spare_words;
+
+  assign request_new = block_start && !dead_q && !lane_clear;
+  assign spare_words = 12'(read_spare) - $signed({6'd0, request_count_q, 2'b00});
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gfpt_q <= 1'b0;
+      position_q <= '0;
+      gfpt_ok_q <= 1'b0;
+      dead_q <= 1'b0;
+    end else begin
+      gfpt_q <= gfpt_next;
+      position_q <= position_next;
+      gfpt_ok_q <= mapping_q && !lane_clear && spare_words >= 12'sd32;
+      if (lane_clear) begin
+        dead_q <= 1'b1;
+      end else if (frame_boundary) begin
+        dead_q <= 1'b0;
+      end
+    end
+  end
+
+  // Read requests
+  logic [REQUEST_DELAY:0] request_line_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_line_q <= '0;
+      request_count_q <= '0;
+    end else if (lane_clear) begin
+      request_line_q <= '0;
+      request_count_q <= '0;
+    end else begin
+      request_line_q <= {request_line_q[REQUEST_DELAY-1:0], request_new};
+      request_count_q <= request_count_q + {3'd0, request_line_q[0]} - {3'd0, request_line_q[REQUEST_DELAY]};
+    end
+  end
+
+  assign block_request = request_line_q[REQUEST_DELAY];
+
+  // Byte sources on their way to the take
+  logic [2*(TAKE_DELAY+1)-1:0] kind_line_q;
+  logic [8*(TAKE_DELAY+1)-1:0] info_line_q;
+  logic [7:0]                  info_next;
+
+  assign info_next = k2_kind_q == SLOT_PAYLOAD ? {source_first, source_second} : {k2_row_q, 6'd0};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      kind_line_q <= '0;
+    end else begin
+      kind_line_q <= {kind_line_q[2*TAKE_DELAY-1:0], k2_valid_q ? k2_kind_q : SLOT_OTHER};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    info_line_q <= {info_line_q[8*TAKE_DELAY-1:0], info_next};
+  end
+
+  // Stage 11: framer buffer, 16 bytes with their SFD marks
+  logic [143:0] buffer_q;
+  logic [3:0]   buffer_write_q;
+  logic [3:0]   buffer_read_q;
+  logic [4:0]   buffer_count_q;
+  logic [3:0]   push_count;
+  logic [1:0]   pop_count;
+  logic [1:0]   pop_wanted;
+
+  assign push_count = block_valid ? 4'd8 : trailer_valid ? 4'd3 : 4'd0;
+
+  logic [63:0]  entry_offset;
+  logic [15:0]  entry_load;
+  logic [143:0] entry_data;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      entry_offset[4*e +: 4] = 4'(e) - buffer_write_q;
+      entry_load[e] = (block_valid && entry_offset[4*e +: 4] < 4'd8)
+                      || (trailer_valid && entry_offset[4*e +: 4] < 4'd3);
+      if (block_valid) begin
+        entry_data[9*e +: 9] = {block_sfd[entry_offset[4*e +: 3]], block_bytes[8*entry_offset[4*e +: 3] +: 8]};
+      end else begin
+        entry_data[9*e +: 9] = {1'b0, trailer_bytes[8*entry_offset[4*e +: 2] +: 8]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (entry_load[e]) begin
+        buffer_q[9*e +: 9] <= entry_data[9*e +: 9];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      buffer_write_q <= '0;
+      buffer_read_q <= '0;
+      buffer_count_q <= '0;
+    end else if (lane_clear) begin
+      buffer_write_q <= '0;
+      buffer_read_q <= '0;
+      buffer_count_q <= '0;
+    end else begin
+      buffer_write_q <= buffer_write_q + push_count;
+      buffer_read_q <= buffer_read_q + {2'd0, pop_count};
+      buffer_count_q <= buffer_count_q + {1'b0, push_count} - {3'd0, pop_count};
+    end
+  end
+
+  // Take, into stage 12
+  logic [1:0] take_kind;
+  logic [7:0] take_info;
+  logic [3:0] take_source_first;
+  logic [3:0] take_source_second;
+  logic [8:0] buffer_head;
+  logic [8:0] buffer_next;
+  logic [8:0] take_first;
+  logic [8:0] take_second;
+
+  function automatic logic [7:0] source_byte(input logic [3:0] source);
+    if (source >= SOURCE_IDLE) begin
+      return IDLE_FRAME[8*(3 - (source - SOURCE_IDLE)) +: 8];
+    end else if (source >= SOURCE_HEADER) begin
+      return GFPT_HEADER[8*(7 - (source - SOURCE_HEADER)) +: 8];
+    end
+    return 8'h00;
+  endfunction
+
+  function automatic logic scrambled(input logic [3:0] source);
+    return source == SOURCE_BUFFER || (source >= SOURCE_HEADER + 4'd4 && source < SOURCE_IDLE);
+  endfunction
+
+  assign take_kind = kind_line_q[2*TAKE_DELAY +: 2];
+  assign take_info = info_line_q[8*TAKE_DELAY +: 8];
+  assign take_source_first = take_kind == SLOT_PAYLOAD ? take_info[7:4] : SOURCE_STUFF;
+  assign take_source_second = take_kind == SLOT_PAYLOAD ? take_info[3:0] : SOURCE_STUFF;
+  logic [3:0] buffer_read_next;
+
+  assign buffer_read_next = buffer_read_q + 4'd1;
+  assign buffer_head = buffer_q[9*buffer_read_q +: 9];
+  assign buffer_next = buffer_q[9*buffer_read_next +: 9];
+
+  always_comb begin
+    pop_wanted = {1'b0, take_source_first == SOURCE_BUFFER} + {1'b0, take_source_second == SOURCE_BUFFER};
+    pop_count = 5'(pop_wanted) > buffer_count_q ? buffer_count_q[1:0] : pop_wanted;
+    take_first = {1'b0, source_byte(take_source_first)};
+    take_second = {1'b0, source_byte(take_source_second)};
+    if (take_source_first == SOURCE_BUFFER) begin
+      take_first = buffer_head;
+    end
+    if (take_source_second == SOURCE_BUFFER) begin
+      take_second = take_source_first == SOURCE_BUFFER ? buffer_next : buffer_head;
+    end
+  end
+
+  logic [1:0] s12_kind_q;
+  logic [1:0] s12_row_q;
+  logic [7:0] s12_first_q;
+  logic [7:0] s12_second_q;
+  logic [1:0] s12_scramble_q;
+  logic [1:0] s12_sfd_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s12_kind_q <= SLOT_OTHER;
+      s12_sfd_q <= '0;
+      s12_scramble_q <= '0;
+    end else begin
+      s12_kind_q <= take_kind;
+      s12_sfd_q <= {take_first[8], take_second[8]};
+      s12_scramble_q <= {scrambled(take_source_first), scrambled(take_source_second)};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s12_row_q <= take_info[7:6];
+    s12_first_q <= take_first[7:0];
+    s12_second_q <= take_second[7:0];
+  end
+
+  // Stage 13: x^43 + 1 scrambler, most significant bit first, running on across GFP frames
+  logic [42:0] scrambler_q;
+  logic [42:0] scrambler_middle;
+  logic [42:0] scrambler_next;
+  logic [7:0]  scrambled_first;
+  logic [7:0]  scrambled_second;
+
+  always_comb begin
+    scrambled_first = s12_first_q;
+    scrambler_middle = scrambler_q;
+    if (s12_scramble_q[1]) begin
+      scrambled_first = s12_first_q ^ scrambler_q[42:35];
+      scrambler_middle = {scrambler_q[34:0], scrambled_first};
+    end
+    scrambled_second = s12_second_q;
+    scrambler_next = scrambler_middle;
+    if (s12_scramble_q[0]) begin
+      scrambled_second = s12_second_q ^ scrambler_middle[42:35];
+      scrambler_next = {scrambler_middle[34:0], scrambled_second};
+    end
+  end
+
+  logic [1:0] s13_kind_q;
+  logic [1:0] s13_row_q;
+  logic [1:0] s13_sfd_q;
+  logic [7:0] s13_first_q;
+  logic [7:0] s13_second_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scrambler_q <= '0;
+      s13_kind_q <= SLOT_OTHER;
+      s13_sfd_q <= '0;
+    end else begin
+      scrambler_q <= scrambler_next;
+      s13_kind_q <= s12_kind_q;
+      s13_sfd_q <= s12_sfd_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s13_row_q <= s12_row_q;
+    s13_first_q <= scrambled_first;
+    s13_second_q <= scrambled_second;
+  end
+
+  // Stage 14: lane output register
+  logic [7:0]  psi;
+  logic [15:0] overhead_word;
+  logic [15:0] lane_word_q;
+  logic        lane_sfd_q;
+
+  always_comb begin
+    psi = 8'h00;
+    if (psi_mfas_q == 8'd0) begin
+      psi = 8'h07;
+    end else if (psi_mfas_q == 8'd2 && !mapping_q) begin
+      psi = 8'h80;
+    end
+    case (s13_row_q)
+      2'd0: overhead_word = {8'h00, jc1_q};
+      2'd1: overhead_word = {8'h00, jc2_q};
+      2'd2: overhead_word = {8'h00, jc3_q};
+      default: overhead_word = {psi, 8'h00};
+    endcase
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_sfd_q <= 1'b0;
+    end else begin
+      lane_sfd_q <= s13_kind_q == SLOT_PAYLOAD && s13_sfd_q != '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    case (s13_kind_q)
+      SLOT_PAYLOAD: lane_word_q <= {s13_first_q, s13_second_q};
+      SLOT_OVERHEAD: lane_word_q <= overhead_word;
+      default: lane_word_q <= '0;
+    endcase
+  end
+
+  assign lane_word = lane_word_q;
+  assign lane_sfd = lane_sfd_q;
+
+  // Checks
+  // A block whose burst starts at once reaches stage 10 eleven cycles after its request, so its first
+  // byte, taken in the next cycle, leaves the east output register 16 register stages after its last
+  // word's read address.
+  property block_in_time;
+    @(posedge core_clk) disable iff (!core_rst_n || lane_clear)
+      $past(block_request && read_ready, 11) |-> block_valid;
+  endproperty
+  assert property (block_in_time);
+
+  property buffer_never_dry;
+    @(posedge core_clk) disable iff (!core_rst_n || lane_clear)
+      mapping_q && !dead_q |-> 5'(pop_wanted) <= buffer_count_q;
+  endproperty
+  assert property (buffer_never_dry);
+
+  property buffer_never_full;
+    @(posedge core_clk) disable iff (!core_rst_n || lane_clear)
+      buffer_count_q + {1'b0, push_count} <= 5'd16;
+  endproperty
+  assert property (buffer_never_full);
+
+endmodule
