@@ -1,0 +1,14 @@
+# Tools of the layout flow and their command lines, for the Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+VIEWER := openroad
+
+# Synthesis script: output folder, SDC, RTL files
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# Layout stages are plain Tcl scripts that the place-and-route tool runs and then exits
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+# Pictures come from OpenROAD's viewer, which needs no display this way
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(VIEWER) -version
