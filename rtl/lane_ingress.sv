@@ -32,12 +32,13 @@ module lane_ingress (
 
   import oboe_pkg::*;
 
-  // Ingress latency in ToD units, 57 ns. The front end flips the SFD toggle two rx periods
+  // Ingress latency in ToD units, 47 ns. The front end flips the SFD toggle two rx periods
   // (32 ns) after the pin register captured the raw word. The first synchronizer register
-  // samples the flip 0 to 10 ns later, the second one a cycle after that, and the capture
-  // register takes the ToD one more cycle later, 20 to 30 ns after the flip (mean 25 ns).
+  // samples the flip 0 to 10 ns later and the second one a cycle after that. The capture
+  // register then takes the tap, which holds the time of that second edge, so the captured
+  // time is 10 to 20 ns after the flip (mean 15 ns).
   // An early SFD was captured one rx period before its word, so it costs another 16 ns.
-  localparam logic [63:0] INGRESS_LATENCY = 64'd3735552;
+  localparam logic [63:0] INGRESS_LATENCY = 64'd3080192;
   localparam logic [63:0] EARLY_LATENCY = INGRESS_LATENCY + 64'd1048576;
 
   // clock monitor
