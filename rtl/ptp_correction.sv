@@ -500,7 +500,8 @@ module ptp_correction
   logic [8:0]  fcs_char0;
   logic [8:0]  fcs_char1;
 
-  assign fcs_enable = s5_valid_q && s4_valid_q && s3_valid_q && edited_q && !cut_q && cf_left_q == '0;
+  // A field cut by the /T/ word itself shows only in cf_cut, not yet in cut_q
+  assign fcs_enable = s5_valid_q && s4_valid_q && s3_valid_q && edited_q && !cut_q && !cf_cut && cf_left_q == '0;
   assign fcs_start0 = fcs_enable && s3_term_q[0];
   assign fcs_start1 = fcs_enable && s3_term_q[1];
   assign fcs_crc = fcs_start0 ? crc_before_q : crc_middle_q;
