@@ -4,7 +4,7 @@ Oboe-GMP interface
 Ports
 -----
 
-``LANES`` is 8 unless stated otherwise. Lane ``i`` uses bits ``20i+19..20i`` of ``rx_data``
+``LANES`` is 7. Lane ``i`` uses bits ``20i+19..20i`` of ``rx_data``
 and ``16i+15..16i`` of ``odu_data``.
 
 =============  =====  ===========  =======  =============================================

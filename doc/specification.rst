@@ -9,7 +9,8 @@ in transparent GFP (GFP-T) and maps it into its own ODU0 with the generic mappin
 
 The block is one flat level, ``oboe_gmp``, on sky130hd at 100 MHz, with one 512x32 mapping
 buffer per lane and two 256x32 timestamp macros. The lane count is the parameter ``LANES``
-(default 8, range 5 to 8). Mapping follows ITU-T G.709 (clause 17, Mapping of CBR signals
+(range 5 to 8). It is 7, the count whose first synthesis came nearest the planned 90,000
+cells. Mapping follows ITU-T G.709 (clause 17, Mapping of CBR signals
 with GMP, and Annex D, Generic mapping procedure), GFP follows ITU-T G.7041 (clause 8,
 Transparent mapped mode), the PCS follows IEEE 802.3 clause 36 and PTP follows IEEE 1588
 (clause 13, PTP message formats, and Annex E for UDP over IPv6).
@@ -356,7 +357,9 @@ the lane's buffer during the frame that just ended and the buffer fill ``L`` in 
 * ``Cm = P + (E >>> 3)``, limited to 14390 to 14424.
 
 If the lane was not mapping for the whole of the frame that just ended, ``Cm`` is 14407
-instead. The ``Cm`` computed at the start of frame ``i`` is sent in the JC bytes of frame
+instead. The fill term removes one eighth of the fill error in each frame, so while a fill
+error of ``D`` words settles, Cm lies up to ``D x 150 / 512`` (rounded up) outside the range of
+the phase term below. The ``Cm`` computed at the start of frame ``i`` is sent in the JC bytes of frame
 ``i`` and used for the payload of frame ``i + 1``. The nominal value is 14407.3 (125 M
 characters a second over a 98.354 us frame is 12294.2 characters, times 75/64), and
 +-100 ppm on the client with +-20 ppm on the ODU0 gives 14405.6 to 14409.0.

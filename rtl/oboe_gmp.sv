@@ -1,6 +1,6 @@
 // Oboe-GMP: eight Gigabit Ethernet lanes into ODU0 with GMP and PTP transparent-clock correction
 module oboe_gmp #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic [LANES-1:0]    rx_clk,
   input  logic [20*LANES-1:0] rx_data,
