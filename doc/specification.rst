@@ -40,7 +40,7 @@ Clocks and modes
 Clock             Port          Period      Domain
 ================  ============  ==========  ==============================================
 ``core_clk``      core_clk      10.0 ns     everything but the front ends and the AHB side
-``rx_clk_0..7``   rx_clk[i]     15.998 ns   lane front end up to the FIFO write side
+``rx_clk_0..6``   rx_clk[i]     15.998 ns   lane front end up to the FIFO write side
 ``hclk``          hclk          20.0 ns     AHB-Lite slave and register file
 ``scan_clk``      scan_clk      40.0 ns     every register, in scan shift only
 ================  ============  ==========  ==============================================
@@ -438,13 +438,17 @@ and decap not) plus macro area, over the core area, and must be 55%.
 =======================================  ==========  =========================================
 Item                                     Area mm2    Note
 =======================================  ==========  =========================================
-8 mapping buffers, 683.1 x 416.5 um      2.276
+7 mapping buffers, 683.1 x 416.5 um      1.992
 2 timestamp macros, 479.8 x 397.5 um     0.381
-synthesized logic                        0.92        at most, checked at the first synthesis
+synthesized logic                        0.92        planned at most (R12)
 scan, taps (15 um rule), tree, repair    0.20        about
-final cells and macros                   3.78
-core at 55%                              6.87        about 3210 x 2140 um
+final cells and macros                   3.49        planned
+core at 55%                              6.87        3210 x 2140 um, as planned for eight lanes
 =======================================  ==========  =========================================
+
+The core keeps the size planned for eight lanes, the most that fits the 7 mm2 outline, because
+the synthesized logic came out above its plan (see the run records). The fourth row of column B
+holds logic instead of a mapping buffer.
 
 The die is 1.5 wide to 1 tall and cut into vertical bands that follow the data from west
 to east.
@@ -456,8 +460,8 @@ x (um)        Contents
               its pins; timestamp write arbiter
 300 to 1003   column A: mapping buffers of lanes 0, 2, 4, 6 with 10 um halos
 1003 to 1320  column gap: egress of lanes 0, 2, 4, 6; ToD spine; core_clk trunk
-1320 to 2023  column B: mapping buffers of lanes 1, 3, 5, 7
-2023 to 3210  egress of lanes 1, 3, 5, 7; timestamp macros (north); framer and east output
+1320 to 2023  column B: mapping buffers of lanes 1, 3, 5
+2023 to 3210  egress of lanes 1, 3, 5; timestamp macros (north); framer and east output
               registers (east edge); AHB slave and registers (north-east)
 ============  ==============================================================================
 
