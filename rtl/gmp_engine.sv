@@ -3,9 +3,9 @@
 // Two cycles after the calendar slot we know which of its payload bytes carry data, and a sequencer
 // walks the stream of GFP-T and idle frames to give each data byte its source, a header constant or the
 // framer buffer. At the first byte of a 64B/65B block the read request goes out twelve cycles later, so
-// the block reaches the framer buffer (stage 11) the cycle before that byte is taken. The byte sources
-// wait in a delay line for the take, then the bytes are scrambled (stage 13) and placed with the OPU0
-// overhead in the lane output register (stage 14).
+// the block reaches the framer buffer (stage 11) the cycle before that byte is taken. The slots wait in a
+// delay line, a second copy of the sequencer gives their byte sources at the take, then the bytes are
+// scrambled (stage 13) and placed with the OPU0 overhead in the lane output register (stage 14).
 module gmp_engine
   import oboe_pkg::*;
 (
@@ -309,45 +309,38 @@ module gmp_engine
     return position >= 7'(SUPERBLOCK_FIRST) && position < 7'(TRAILER_FIRST) && position[2:0] == 3'd0;
   endfunction
 
-  logic        gfpt_q;
-  logic [6:0]  position_q;
-  logic [6:0]  position_after;
-  logic        gfpt_ok_q;
-  logic        dead_q;
-  logic        payload_now;
-  logic        take_one;
-  logic        take_two;
-  logic        gfpt_here;
-  logic        last_here;
-  logic        last_after;
-  logic        gfpt_next;
-  logic [6:0]  position_next;
-  logic [3:0]  source_first;
-  logic [3:0]  source_second;
-  logic        block_start;
-  logic        frame_boundary;
+  // One step of the sequencer: {gfpt_next, position_next, source_first, source_second, block_start,
+  // frame_boundary}
+  function automatic logic [17:0] sequence_step(input logic gfpt, input logic [6:0] position,
+                                                input logic gfpt_ok, input logic take_one,
+                                                input logic take_two);
+    logic       gfpt_here;
+    logic       last_here;
+    logic       last_after;
+    logic [6:0] position_after;
+    logic       gfpt_next;
+    logic [6:0] position_next;
+    logic [3:0] source_first;
+    logic [3:0] source_second;
+    logic       block_start;
+    logic       frame_boundary;
 
-  assign payload_now = k2_valid_q && k2_kind_q == SLOT_PAYLOAD;
-  assign take_one = payload_now && k2_data_q[1];
-  assign take_two = payload_now && k2_data_q[0];
-  assign position_after = position_q + 7'd1;
+    position_after = position + 7'd1;
+    gfpt_here = position == '0 ? gfpt_ok : gfpt;
+    last_here = gfpt_here ? position == 7'(GFPT_LAST) : position == 7'(IDLE_LAST);
+    last_after = gfpt_here ? position == 7'(GFPT_LAST - 1) : position == 7'(IDLE_LAST - 1);
 
-  always_comb begin
-    gfpt_here = position_q == '0 ? gfpt_ok_q : gfpt_q;
-    last_here = gfpt_here ? position_q == 7'(GFPT_LAST) : position_q == 7'(IDLE_LAST);
-    last_after = gfpt_here ? position_q == 7'(GFPT_LAST - 1) : position_q == 7'(IDLE_LAST - 1);
-
-    source_first = take_one ? byte_source(gfpt_here, position_q) : SOURCE_STUFF;
+    source_first = take_one ? byte_source(gfpt_here, position) : SOURCE_STUFF;
     source_second = SOURCE_STUFF;
-    block_start = take_one && gfpt_here && block_first(position_q);
-    frame_boundary = take_one && position_q == '0;
+    block_start = take_one && gfpt_here && block_first(position);
+    frame_boundary = take_one && position == '0;
     if (take_two) begin
       if (!take_one) begin
-        source_second = byte_source(gfpt_here, position_q);
-        block_start = gfpt_here && block_first(position_q);
-        frame_boundary = position_q == '0;
+        source_second = byte_source(gfpt_here, position);
+        block_start = gfpt_here && block_first(position);
+        frame_boundary = position == '0;
       end else if (last_here) begin
-        source_second = byte_source(gfpt_ok_q, 7'd0);
+        source_second = byte_source(gfpt_ok, 7'd0);
         frame_boundary = 1'b1;
       end else begin
         source_second = byte_source(gfpt_here, position_after);
@@ -356,20 +349,45 @@ module gmp_engine
     end
 
     gfpt_next = gfpt_here;
-    position_next = position_q;
+    position_next = position;
     if (take_one && take_two) begin
       if (last_here) begin
-        gfpt_next = gfpt_ok_q;
+        gfpt_next = gfpt_ok;
         position_next = 7'd1;
       end else begin
-        position_next = last_after ? 7'd0 : position_q + 7'd2;
+        position_next = last_after ? 7'd0 : position + 7'd2;
       end
     end else if (take_one || take_two) begin
       position_next = last_here ? 7'd0 : position_after;
     end else begin
-      gfpt_next = gfpt_q;
+      gfpt_next = gfpt;
     end
-  end
+    return {gfpt_next, position_next, source_first, source_second, block_start, frame_boundary};
+  endfunction
+
+  logic        gfpt_q;
+  logic [6:0]  position_q;
+  logic        gfpt_ok_q;
+  logic        dead_q;
+  logic        payload_now;
+  logic        take_one;
+  logic        take_two;
+  logic        gfpt_next;
+  logic [6:0]  position_next;
+  logic        block_start;
+  logic        frame_boundary;
+
+  assign payload_now = k2_valid_q && k2_kind_q == SLOT_PAYLOAD;
+  assign take_one = payload_now && k2_data_q[1];
+  assign take_two = payload_now && k2_data_q[0];
+
+  // the late copy below gives the sources
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] early_sources;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign {gfpt_next, position_next, early_sources, block_start, frame_boundary} =
+    sequence_step(gfpt_q, position_q, gfpt_ok_q, take_one, take_two);
 
   // A lane reset drops the blocks of the GFP-T frame in flight, so no more are asked for until it ends.
   logic [3:0]  request_count_q;
@@ -418,23 +436,53 @@ module gmp_engine
 
   assign block_request = request_line_q[REQUEST_DELAY];
 
-  // Byte sources on their way to the take
-  logic [2*(TAKE_DELAY+1)-1:0] kind_line_q;
-  logic [8*(TAKE_DELAY+1)-1:0] info_line_q;
-  logic [7:0]                  info_next;
+  // Slots on their way to the take
+  // The line holds what the sequencer needs for each slot: the slot kind, the data bits of a payload slot
+  // or the row of any other, and the frame decision. A second copy of the sequencer, started from the same
+  // reset state, walks the slots at the end of the line and gives the byte sources a cycle before the take.
+  logic [2*TAKE_DELAY-1:0] kind_line_q;
+  logic [3*TAKE_DELAY-1:0] slot_line_q;
+  logic [1:0]              late_kind;
+  logic [1:0]              late_aux;
+  logic                    late_gfpt_ok;
+  logic                    late_take_one;
+  logic                    late_take_two;
+  logic                    late_gfpt_q;
+  logic [6:0]              late_position_q;
+  logic                    late_gfpt_next;
+  logic [6:0]              late_position_next;
+  logic [7:0]              late_sources;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0]              late_marks;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]              take_kind_q;
+  logic [7:0]              take_info_q;
 
-  assign info_next = k2_kind_q == SLOT_PAYLOAD ? {source_first, source_second} : {k2_row_q, 6'd0};
+  assign late_kind = kind_line_q[2*(TAKE_DELAY-1) +: 2];
+  assign {late_aux, late_gfpt_ok} = slot_line_q[3*(TAKE_DELAY-1) +: 3];
+  assign late_take_one = late_kind == SLOT_PAYLOAD && late_aux[1];
+  assign late_take_two = late_kind == SLOT_PAYLOAD && late_aux[0];
+
+  assign {late_gfpt_next, late_position_next, late_sources, late_marks} =
+    sequence_step(late_gfpt_q, late_position_q, late_gfpt_ok, late_take_one, late_take_two);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       kind_line_q <= '0;
+      late_gfpt_q <= 1'b0;
+      late_position_q <= '0;
+      take_kind_q <= SLOT_OTHER;
     end else begin
-      kind_line_q <= {kind_line_q[2*TAKE_DELAY-1:0], k2_valid_q ? k2_kind_q : SLOT_OTHER};
+      kind_line_q <= {kind_line_q[2*(TAKE_DELAY-1)-1:0], k2_valid_q ? k2_kind_q : SLOT_OTHER};
+      late_gfpt_q <= late_gfpt_next;
+      late_position_q <= late_position_next;
+      take_kind_q <= late_kind;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    info_line_q <= {info_line_q[8*TAKE_DELAY-1:0], info_next};
+    slot_line_q <= {slot_line_q[3*(TAKE_DELAY-1)-1:0], k2_kind_q == SLOT_PAYLOAD ? k2_data_q : k2_row_q, gfpt_ok_q};
+    take_info_q <= late_kind == SLOT_PAYLOAD ? late_sources : {late_aux, 6'd0};
   end
 
   // Stage 11: framer buffer, 16 bytes with their SFD marks
@@ -512,8 +560,8 @@ module gmp_engine
     return source == SOURCE_BUFFER || (source >= SOURCE_HEADER + 4'd4 && source < SOURCE_IDLE);
   endfunction
 
-  assign take_kind = kind_line_q[2*TAKE_DELAY +: 2];
-  assign take_info = info_line_q[8*TAKE_DELAY +: 8];
+  assign take_kind = take_kind_q;
+  assign take_info = take_info_q;
   assign take_source_first = take_kind == SLOT_PAYLOAD ? take_info[7:4] : SOURCE_STUFF;
   assign take_source_second = take_kind == SLOT_PAYLOAD ? take_info[3:0] : SOURCE_STUFF;
   logic [3:0] buffer_read_next;

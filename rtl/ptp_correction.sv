@@ -104,7 +104,6 @@ module ptp_correction
   logic head_clock;
   logic egress_clock;
   logic [63:0] egress_tod_q;
-  logic [63:0] head_late_q;
   logic [63:0] new_cf_q;
 
   clock_gate u_head_gate (
@@ -129,15 +128,12 @@ module ptp_correction
     egress_tod_q <= tod;
   end
 
-  // The event comes one cycle after the east output register loaded the SFD byte, so the egress time is
-  // the captured tap less one cycle. That cycle is added to the entry instead, off the event path.
-  always_ff @(posedge core_clk) begin
-    head_late_q <= head_q + TOD_CYCLE;
-  end
+  // The event comes one cycle after the east output register loaded the SFD byte. The egress tap runs one
+  // cycle behind the ingress taps to match, so the captured value is already the egress time.
 
   // residence: the 64-bit subtract has this stage to itself
   always_ff @(posedge core_clk) begin
-    new_cf_q <= egress_tod_q - head_late_q;
+    new_cf_q <= egress_tod_q - head_q;
   end
 
   // The head moves on to the next entry as soon as the tag word is edited, so the rest of the field and
@@ -259,7 +255,6 @@ module ptp_correction
   logic [7:0]  trail_low_q;
   logic        edited_q;
   logic        cut_q;
-  logic [63:0] old_cf_q;
   logic [15:0] trail_adjust_q;
 
   logic        edit_valid;
@@ -276,6 +271,7 @@ module ptp_correction
   logic [3:0]  cf_left_next;
   logic [2:0]  cf_byte0;
   logic [2:0]  cf_byte1;
+  logic [15:0] cf_taken_word;
   logic        cf_cut;
   logic [1:0]  cf_taken;
   logic [15:0] trail_old;
@@ -320,6 +316,15 @@ module ptp_correction
       end
     end
     cf_left_next = cf_left1;
+
+    // taken bytes at their place in the field's 16-bit words, even bytes high
+    cf_taken_word = '0;
+    if (cf_taken[0]) begin
+      cf_taken_word[8*(1 - cf_byte0[0]) +: 8] = edit_char0[7:0];
+    end
+    if (cf_taken[1]) begin
+      cf_taken_word[8*(1 - cf_byte1[0]) +: 8] = edit_char1[7:0];
+    end
 
     // IPv6 trailing octets, high octet first; an odd frame takes the low octet from the next word
     trail_old = s3_odd_q ? {edit_char1[7:0], read_word[7:0]} : {edit_char0[7:0], edit_char1[7:0]};
@@ -385,33 +390,40 @@ module ptp_correction
     if (edit_valid && s3_trail_q && s3_odd_q) begin
       trail_low_q <= trail_new[7:0];
     end
-    if (edit_valid) begin
-      case (cf_taken)
-        2'b01: old_cf_q <= {old_cf_q[55:0], edit_char0[7:0]};
-        2'b10: old_cf_q <= {old_cf_q[55:0], edit_char1[7:0]};
-        2'b11: old_cf_q <= {old_cf_q[47:0], edit_char0[7:0], edit_char1[7:0]};
-        default: old_cf_q <= old_cf_q;
-      endcase
+  end
+
+  // Old field sum, one cycle behind the edit. The bytes are added as they pass instead of being kept,
+  // which gives the same one's complement sum in any order. A word is added once, then zero.
+  logic        old_start_q;
+  logic [15:0] old_part_q;
+  logic [15:0] sum_old_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      old_start_q <= 1'b0;
+    end else if (lane_clear) begin
+      old_start_q <= 1'b0;
+    end else begin
+      old_start_q <= edit_valid && s3_cf_q;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    old_part_q <= edit_valid ? cf_taken_word : '0;
+    sum_old_q <= ones_add(old_start_q ? '0 : sum_old_q, old_part_q);
   end
 
   // T + S_old + ~S_new, folded over three cycles
   logic [63:0] new_cf_inverse;
-  logic [15:0] sum_old_high_q;
-  logic [15:0] sum_old_low_q;
   logic [15:0] sum_new_high_q;
   logic [15:0] sum_new_low_q;
-  logic [15:0] sum_old_q;
   logic [15:0] sum_new_q;
 
   assign new_cf_inverse = ~field_cf_q;
 
   always_ff @(posedge core_clk) begin
-    sum_old_high_q <= ones_add(old_cf_q[63:48], old_cf_q[47:32]);
-    sum_old_low_q <= ones_add(old_cf_q[31:16], old_cf_q[15:0]);
     sum_new_high_q <= ones_add(new_cf_inverse[63:48], new_cf_inverse[47:32]);
     sum_new_low_q <= ones_add(new_cf_inverse[31:16], new_cf_inverse[15:0]);
-    sum_old_q <= ones_add(sum_old_high_q, sum_old_low_q);
     sum_new_q <= ones_add(sum_new_high_q, sum_new_low_q);
     trail_adjust_q <= ones_add(sum_old_q, sum_new_q);
   end
