@@ -1,4 +1,4 @@
-# Layout flow of oboe_gmp, up to placement
+# Layout flow of oboe_gmp
 
 include tools/tools.mk
 
@@ -25,6 +25,22 @@ PLACE_DENSITY := 0.5
 
 export RTL_PARAMETERS TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB_SLOW SRAM_LEFS SRAM_LIBS DONT_USE_CELLS FUNC_SDC PLACE_DENSITY
 
+# Stages after placement: both corners, the extraction rules that sign-off uses, and the views of the final layout
+CELL_LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_RULES_MAX := $(RC_RULES).max.calibre
+RC_RULES_NOM := $(RC_RULES).nom.calibre
+RC_RULES_MIN := $(RC_RULES).min.calibre
+SHIFT_SDC := constraints/shift.sdc
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+FINAL := $(BUILD)/final
+HANDOFF := $(BUILD)/handoff
+
+export CELL_LIB_FAST CELL_LIB_TYPICAL RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN SHIFT_SDC
+
 # Scan hooks, sourced by the floorplan and placement stages when they exist
 SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
@@ -36,11 +52,20 @@ PDN_INPUTS := $(BUILD)/floorplan/$(TOP).odb flow/load.tcl flow/pdn.tcl $(FUNC_SD
 PLACE_INPUTS := $(BUILD)/pdn/$(TOP).odb flow/load.tcl flow/place.tcl $(FUNC_SDC) $(SCAN_STITCH)
 REPORT_INPUTS := $(BUILD)/place/$(TOP).odb flow/load.tcl flow/report.tcl $(FUNC_SDC)
 PICTURE_INPUTS := $(BUILD)/place/$(TOP).def flow/picture.tcl
+CTS_INPUTS := $(BUILD)/place/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+GDS_INPUTS := $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEFS)
+HANDOFF_INPUTS := $(BUILD)/route/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FINAL_PICTURE_INPUTS := $(FINAL)/$(TOP).def flow/final_picture.tcl
 
 # Settings that reach a stage by the environment count as its inputs too
 SETTINGS := $(TOP) $(PLATFORM_DIR) $(CELL_LIB_SLOW) $(DONT_USE_CELLS)
 SETTINGS_synth := $(SETTINGS) $(RTL_PARAMETERS)
 SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY)
+SETTINGS_cts := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX)
+SETTINGS_route := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_MIN)
+SETTINGS_gds := $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS)
+SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN)
 
 # Stages, each reading the database that the one before saved:
 #   synth      netlist at the mission clock
@@ -48,24 +73,39 @@ SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY)
 #   pdn        taps and power grid
 #   place      global placement, then scan stitching (flow/scan_stitch.tcl), repair and legalization
 #   report     setup by clock group and utilization, and a picture of the placement
-.PHONY: all flow synth floorplan pdn place report picture versions clean FORCE
+#   cts        port buffers, clock muxes to their ports, clock trees, scan_clk branches, repair in
+#              both modes at both corners
+#   route      global route, antennas, repair, detailed route, electrical repair, fill, final DEF and netlist
+#   gds        final DEF streamed with the cells' and SRAMs' layouts
+#   handoff    GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner
+#   clocks     insertion delay and skew of every clock, both modes, every corner
+.PHONY: all flow synth floorplan pdn place report picture cts route gds handoff clocks final-picture signoff \
+	versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
-flow: place report picture
+flow: place report picture gds final-picture
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 report: $(BUILD)/report/timing.rpt
 picture: $(BUILD)/place.png
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+gds: $(FINAL)/$(TOP).gds
+handoff: $(HANDOFF)/$(TOP).gds
+clocks: $(BUILD)/clocks/clock_report.txt
+final-picture: $(BUILD)/final.png
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report \
-		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.*
+		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route \
+		$(FINAL) $(HANDOFF) $(BUILD)/clocks $(BUILD)/final.png $(BUILD)/gds $(BUILD)/signoff \
+		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush
 
 # A stage runs again only when the content of its inputs changes. Its .sum file holds their hashes
 # and is rewritten only when they differ, so make's dates follow content.
@@ -80,6 +120,11 @@ $(BUILD)/pdn.sum: $(PDN_INPUTS) tools/tools.mk
 $(BUILD)/place.sum: $(PLACE_INPUTS) tools/tools.mk
 $(BUILD)/report.sum: $(REPORT_INPUTS) tools/tools.mk
 $(BUILD)/picture.sum: $(PICTURE_INPUTS) tools/tools.mk
+$(BUILD)/cts.sum: $(CTS_INPUTS) tools/tools.mk
+$(BUILD)/route.sum: $(ROUTE_INPUTS) tools/tools.mk
+$(BUILD)/gds.sum: $(GDS_INPUTS) tools/tools.mk
+$(BUILD)/handoff.sum: $(HANDOFF_INPUTS) tools/tools.mk
+$(BUILD)/final-picture.sum: $(FINAL_PICTURE_INPUTS) tools/tools.mk
 
 # $(call stage,NAME,COMMAND) runs a stage with its log and wall time in its folder
 define stage
@@ -125,3 +170,67 @@ $(BUILD)/report/timing.rpt: $(BUILD)/report.sum
 
 $(BUILD)/place.png: $(BUILD)/picture.sum
 	$(call stage,picture,FLOW_INPUT=$(BUILD)/place/$(TOP).def FLOW_OUTPUT=$@ $(VIEWER_RUN) flow/picture.tcl)
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts.sum
+	$(call stage,cts,FLOW_INPUT=$(BUILD)/place/$(TOP).odb FLOW_OUTPUT=$(BUILD)/cts/$(TOP) $(PNR_RUN) flow/cts.tcl)
+	@cat $(BUILD)/cts/$(TOP).metrics
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route.sum
+	$(call stage,route,FLOW_INPUT=$(BUILD)/cts/$(TOP).odb FLOW_OUTPUT=$(BUILD)/route/$(TOP) $(PNR_RUN) flow/route.tcl)
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v $(FINAL)/
+	@cat $(BUILD)/route/$(TOP).metrics
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/route/$(TOP).odb
+
+$(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
+	$(call stage,gds,$(GDS_RUN) flow/gds.py $(FINAL)/$(TOP).def $@ --tech $(LAYOUT_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS))
+
+# Hand-off views: each corner's Liberty and SPEF in a session of its own, so no corner's delays leak into
+# another's. The LEF comes with the typical corner.
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LIB_ss_100C_1v60 := $(CELL_LIB_SLOW)
+LIB_tt_025C_1v80 := $(CELL_LIB_TYPICAL)
+LIB_ff_n40C_1v95 := $(CELL_LIB_FAST)
+RULES_ss_100C_1v60 := $(RC_RULES_MAX)
+RULES_tt_025C_1v80 := $(RC_RULES_NOM)
+RULES_ff_n40C_1v95 := $(RC_RULES_MIN)
+
+# The timing models come from func.sdc without its driving cells, whose delay would go into every arc
+$(BUILD)/model.sdc: $(FUNC_SDC)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/handoff.sum $(BUILD)/model.sdc
+	@mkdir -p $(HANDOFF)
+	$(call stage,handoff_$*,CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) MODEL_SDC=$(BUILD)/model.sdc \
+		FLOW_INPUT=$(BUILD)/route/$(TOP).odb FLOW_OUTPUT=$(HANDOFF)/$(TOP) $(PNR_RUN) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(FINAL)/$(TOP).gds
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)
+
+$(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
+	@mkdir -p $(@D)
+	scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(@D) --threads $(THREADS) \
+		> $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(BUILD)/final.png: $(BUILD)/final-picture.sum
+	$(call stage,final-picture,FLOW_INPUT=$(FINAL)/$(TOP).def FLOW_OUTPUT=$@ $(VIEWER_RUN) flow/final_picture.tcl)
+
+# Sign-off of the final layout. The run takes up to an hour and 30 GB, so it goes in the background while the
+# project's own checks run beside it. The target fails if any of them does.
+signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	@mkdir -p $(BUILD)/signoff $(BUILD)/clocks
+	@signoff run signoff/$(TOP).toml > $(BUILD)/signoff/signoff.log 2>&1 & pid=$$!; failed=; \
+	echo "signoff: $(BUILD)/signoff/signoff.log"; \
+	scripts/check_floorplan $(FINAL)/$(TOP).def || failed="$$failed check_floorplan"; \
+	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
+	scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/clocks \
+		--threads $(THREADS) || failed="$$failed clock_report"; \
+	wait $$pid || failed="$$failed signoff"; \
+	tail -3 $(BUILD)/signoff/signoff.log; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+include tools/eqcheck.mk
