@@ -33,7 +33,7 @@ foreach setting $::env(RTL_PARAMETERS) {
 read_rtl -top $::env(TOP) {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/$::env(TOP).v
 
 report_results > $out_dir/results.rpt

@@ -12,3 +12,6 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(VIEWER) -version
+
+# GDS merge in KLayout's Python module
+GDS_RUN = $(PYTHON_EXE)
