@@ -319,11 +319,17 @@ module ptp_correction
 
     // taken bytes at their place in the field's 16-bit words, even bytes high
     cf_taken_word = '0;
-    if (cf_taken[0]) begin
-      cf_taken_word[8*(1 - cf_byte0[0]) +: 8] = edit_char0[7:0];
+    if (cf_taken[0] && !cf_byte0[0]) begin
+      cf_taken_word[15:8] = edit_char0[7:0];
     end
-    if (cf_taken[1]) begin
-      cf_taken_word[8*(1 - cf_byte1[0]) +: 8] = edit_char1[7:0];
+    if (cf_taken[0] && cf_byte0[0]) begin
+      cf_taken_word[7:0] = edit_char0[7:0];
+    end
+    if (cf_taken[1] && !cf_byte1[0]) begin
+      cf_taken_word[15:8] = edit_char1[7:0];
+    end
+    if (cf_taken[1] && cf_byte1[0]) begin
+      cf_taken_word[7:0] = edit_char1[7:0];
     end
 
     // IPv6 trailing octets, high octet first; an odd frame takes the low octet from the next word
