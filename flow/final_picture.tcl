@@ -6,4 +6,4 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $::env(FLOW_INPUT)
 
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_OUTPUT)
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_OUTPUT)

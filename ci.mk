@@ -1,0 +1,34 @@
+# Landing checks, run by .ci/run as `make ci`: function and mutants, the flow at full size through
+# detailed routing, constraints and taps of the placed design, the layout checks that the router's
+# result must pass, equivalence, and the project's own checks. A miss passes only where
+# signoff/pending lists it.
+
+CI := build/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-flow ci-early ci-layout ci-own ci-eqcheck
+
+ci: ci-function ci-flow ci-early ci-layout ci-own ci-eqcheck
+	@echo "ci: every check passed or is listed in signoff/pending"
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
+
+ci-flow:
+	$(MAKE) route gds final-picture
+
+ci-early: ci-flow
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(CI)/early
+
+ci-layout: ci-flow
+	signoff run signoff/$(TOP).toml --only sdc,constrained,exceptions,macros,grid,placement,routing,slack \
+		-j $(SIGNOFF_JOBS) --out $(CI)/layout
+
+ci-own: ci-flow
+	scripts/own_pending floorplan -- scripts/check_floorplan $(BUILD)/place/$(TOP).def
+	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def
+	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --work $(CI)/scan_flush
+	BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
+
+ci-eqcheck: ci-flow
+	$(MAKE) eqcheck
