@@ -506,9 +506,9 @@ module gmp_engine
       entry_load[e] = (block_valid && entry_offset[4*e +: 4] < 4'd8)
                       || (trailer_valid && entry_offset[4*e +: 4] < 4'd3);
       if (block_valid) begin
-        entry_data[9*e +: 9] = {block_sfd[entry_offset[4*e +: 3]], block_bytes[8*entry_offset[4*e +: 3] +: 8]};
+        entry_data[9*e +: 9] = {block_sfd[entry_offset[4*e +: 3]], block_bytes[{entry_offset[4*e +: 3], 3'd0} +: 8]};
       end else begin
-        entry_data[9*e +: 9] = {1'b0, trailer_bytes[8*entry_offset[4*e +: 2] +: 8]};
+        entry_data[9*e +: 9] = {1'b0, trailer_bytes[{entry_offset[4*e +: 2], 3'd0} +: 8]};
       end
     end
   end
@@ -548,10 +548,13 @@ module gmp_engine
   logic [8:0] take_second;
 
   function automatic logic [7:0] source_byte(input logic [3:0] source);
+    logic [3:0] offset;
     if (source >= SOURCE_IDLE) begin
-      return IDLE_FRAME[8*(3 - (source - SOURCE_IDLE)) +: 8];
+      offset = source - SOURCE_IDLE;
+      return IDLE_FRAME[{2'd3 - offset[1:0], 3'd0} +: 8];
     end else if (source >= SOURCE_HEADER) begin
-      return GFPT_HEADER[8*(7 - (source - SOURCE_HEADER)) +: 8];
+      offset = source - SOURCE_HEADER;
+      return GFPT_HEADER[{3'd7 - offset[2:0], 3'd0} +: 8];
     end
     return 8'h00;
   endfunction
@@ -567,8 +570,8 @@ module gmp_engine
   logic [3:0] buffer_read_next;
 
   assign buffer_read_next = buffer_read_q + 4'd1;
-  assign buffer_head = buffer_q[9*buffer_read_q +: 9];
-  assign buffer_next = buffer_q[9*buffer_read_next +: 9];
+  assign buffer_head = buffer_q[9*int'(buffer_read_q) +: 9];
+  assign buffer_next = buffer_q[9*int'(buffer_read_next) +: 9];
 
   always_comb begin
     pop_wanted = {1'b0, take_source_first == SOURCE_BUFFER} + {1'b0, take_source_second == SOURCE_BUFFER};

@@ -505,10 +505,10 @@ module lane_parser (
       field_index_q <= file_count_q;
     end else if (field_open_q) begin
       if (at_field_even) begin
-        field_value_q[63 - 16*field_even_slot -: 8] <= s2_even_byte_q;
+        field_value_q[{~field_even_slot, 4'hF} -: 8] <= s2_even_byte_q;
       end
       if (at_field_odd) begin
-        field_value_q[55 - 16*field_odd_slot -: 8] <= s2_odd_byte_q;
+        field_value_q[{~field_odd_slot, 4'h7} -: 8] <= s2_odd_byte_q;
       end
     end
   end
