@@ -18,10 +18,14 @@ sdc = ["constraints/shift.sdc"]
 # Own simulation models: the kit's print every access, which floods long runs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy of the kit LEF with antenna gate areas on the inputs
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy of the kit LEF with antenna gate areas on the inputs
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # Scan chains, lockup latches and the scan ports' wiring are added in layout
@@ -41,3 +45,55 @@ reason = "the SRAM views set a 0.04 ns transition limit that no sky130hd cell me
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 10.0]
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clock domains"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: only htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or BUSY"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_frontend.fifo_write_gray", "g_lane[*].u_frontend.rx_toggle", "g_lane[*].u_frontend.sfd_toggle", "g_lane[*].u_ingress.fifo_read_gray", "u_regs.settings_ack_q", "u_regs.settings_req_q", "u_regs.status_ack_q", "u_regs.status_req_q"]
+reason = "Gray-coded FIFO pointers, the clock monitor's toggle, the SFD toggle and the settings and status handshake toggles, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["g_lane[*].u_frontend.u_monitor_reset.stage_q", "g_lane[*].u_frontend.u_rx_reset.stage_q", "u_core_reset.stage_q"]
+reason = "the block reset pin enters every domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_ingress.lane_reset", "u_core_reset.stage_q[1]"]
+reason = "the lane reset clears the rx side through its reset synchronizer; the core's reset state reaches the AHB side through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_q"]
+to = ["u_regs.mirror_q"]
+reason = "the status snapshot is held while the synchronized status toggle loads the mirror"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.settings_q"]
+to = ["u_regs.copies_q"]
+reason = "the settings vector is held while the synchronized settings toggle loads the core copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_frontend.entry_q"]
+to = ["g_lane[*].u_ingress.code0", "g_lane[*].u_ingress.code1", "g_lane[*].u_ingress.sfd_mark"]
+reason = "FIFO words, read only after the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_frontend.sfd_early"]
+to = ["g_lane[*].u_ingress.capture_early_q"]
+reason = "the early bit is held from one SFD to the next (at least 64 bytes); the register samples it every cycle and its value is used only two cycles after the synchronized SFD toggle changed"
