@@ -506,9 +506,9 @@ module gmp_engine
       entry_load[e] = (block_valid && entry_offset[4*e +: 4] < 4'd8)
                       || (trailer_valid && entry_offset[4*e +: 4] < 4'd3);
       if (block_valid) begin
-        entry_data[9*e +: 9] = {block_sfd[entry_offset[4*e +: 3]], block_bytes[{entry_offset[4*e +: 3], 3'd0} +: 8]};
+        entry_data[9*e +: 9] = {block_sfd[entry_offset[4*e +: 3]], block_bytes[8*int'(entry_offset[4*e +: 3]) +: 8]};
       end else begin
-        entry_data[9*e +: 9] = {1'b0, trailer_bytes[{entry_offset[4*e +: 2], 3'd0} +: 8]};
+        entry_data[9*e +: 9] = {1'b0, trailer_bytes[8*int'(entry_offset[4*e +: 2]) +: 8]};
       end
     end
   end
@@ -551,10 +551,10 @@ module gmp_engine
     logic [3:0] offset;
     if (source >= SOURCE_IDLE) begin
       offset = source - SOURCE_IDLE;
-      return IDLE_FRAME[{2'd3 - offset[1:0], 3'd0} +: 8];
+      return IDLE_FRAME[8*(3 - int'(offset[1:0])) +: 8];
     end else if (source >= SOURCE_HEADER) begin
       offset = source - SOURCE_HEADER;
-      return GFPT_HEADER[{3'd7 - offset[2:0], 3'd0} +: 8];
+      return GFPT_HEADER[8*(7 - int'(offset[2:0])) +: 8];
     end
     return 8'h00;
   endfunction

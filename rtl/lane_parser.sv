@@ -505,10 +505,20 @@ module lane_parser (
       field_index_q <= file_count_q;
     end else if (field_open_q) begin
       if (at_field_even) begin
-        field_value_q[{~field_even_slot, 4'hF} -: 8] <= s2_even_byte_q;
+        case (field_even_slot)
+          2'd0: field_value_q[63:56] <= s2_even_byte_q;
+          2'd1: field_value_q[47:40] <= s2_even_byte_q;
+          2'd2: field_value_q[31:24] <= s2_even_byte_q;
+          default: field_value_q[15:8] <= s2_even_byte_q;
+        endcase
       end
       if (at_field_odd) begin
-        field_value_q[{~field_odd_slot, 4'h7} -: 8] <= s2_odd_byte_q;
+        case (field_odd_slot)
+          2'd0: field_value_q[55:48] <= s2_odd_byte_q;
+          2'd1: field_value_q[39:32] <= s2_odd_byte_q;
+          2'd2: field_value_q[23:16] <= s2_odd_byte_q;
+          default: field_value_q[7:0] <= s2_odd_byte_q;
+        endcase
       end
     end
   end

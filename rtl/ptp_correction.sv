@@ -340,10 +340,10 @@ module ptp_correction
     out_char0 = edit_char0;
     out_char1 = edit_char1;
     if (cf_taken[0]) begin
-      out_char0 = {1'b0, field_value[{3'd7 - cf_byte0, 3'd0} +: 8]};
+      out_char0 = {1'b0, field_value[8*(7 - int'(cf_byte0)) +: 8]};
     end
     if (cf_taken[1]) begin
-      out_char1 = {1'b0, field_value[{3'd7 - cf_byte1, 3'd0} +: 8]};
+      out_char1 = {1'b0, field_value[8*(7 - int'(cf_byte1)) +: 8]};
     end
     if (cksum_next_q || (s3_cksum_q && !s3_odd_q)) begin
       out_char0 = '0;
@@ -629,7 +629,7 @@ module ptp_correction
 
   assign age_push = read_valid && read_fresh && in_sof && age_count_q != 3'(AGE_SLOTS);
   assign age_pop = egress_event && age_count_q != '0;
-  assign age_head = age_q[{age_read_q, 3'd0} +: 8];
+  assign age_head = age_q[8*int'(age_read_q) +: 8];
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < AGE_SLOTS; i++) begin
