@@ -496,3 +496,9 @@ crossings               one core period (10 ns), with set_max_delay -ignore_cloc
 
 Setup is met at ss_100C_1v60 with 3% uncertainty on every clock, hold at ss and ff with
 50 ps, with 5% OCV and 10% on the SRAMs, whose timing rests on typical-only models.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``cfcde13``, after the first whole sign-off run. From then on an RTL
+change needs a reason from a report, a review finding or a failing test, named in its commit.

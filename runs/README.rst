@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner for setup and the
+fast corner for hold, after extraction where the stage is routed. The records beside this file
+give the paths, causes and fixes.
+
+=======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
+Commit   Run                         Stage      WNS ns      TNS ns    Hold ns   Overflow   DRC    Cell mm2    Record
+=======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
+4475af5  first synthesis, 8 lanes    synthesis  +0.25 est.  0         n/a       n/a        n/a    1.280       first-synthesis.rst
+4475af5  first synthesis, 7 lanes    synthesis  +0.30 est.  0         n/a       n/a        n/a    1.121       first-synthesis.rst
+860a1be  first placement, 8 lanes    placed     -0.148      -0.292    n/a       n/a        n/a    1.579       first-synthesis.rst
+8e448d9  first route, 7 lanes        routed     +0.334      0         +0.127    n/a        0      1.565       route.rst
+91cf7c5  after register reduction    synthesis  +0.13 est.  0         n/a       n/a        n/a    1.064       area.rst
+91cf7c5  route, four timing scenes   routed     +0.393      0         +0.065    1,294      0      1.452       route.rst
+91cf7c5  whole sign-off run          sign-off   see signoff.rst                                               signoff.rst
+=======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
+
+The overflow column counts tracks over the global router's adjusted capacity; every such edge
+still had free physical tracks, and detailed routing finished without markers.
