@@ -227,7 +227,7 @@ signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@signoff run signoff/$(TOP).toml > $(BUILD)/signoff/signoff.log 2>&1 & pid=$$!; failed=; \
 	echo "signoff: $(BUILD)/signoff/signoff.log"; \
 	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def || failed="$$failed check_floorplan"; \
-	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
+	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
 	scripts/own_pending clocks -- scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/clocks --threads $(THREADS) || failed="$$failed clock_report"; \
 	BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \

@@ -27,7 +27,7 @@ ci-layout: ci-flow
 ci-own: ci-flow
 	scripts/own_pending floorplan -- scripts/check_floorplan $(BUILD)/place/$(TOP).def
 	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def
-	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --work $(CI)/scan_flush
+	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(CI)/scan_flush
 	BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
 
 ci-eqcheck: ci-flow
