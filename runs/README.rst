@@ -14,7 +14,8 @@ Commit   Run                         Stage      WNS ns      TNS ns    Hold ns   
 8e448d9  first route, 7 lanes        routed     +0.334      0         +0.127    n/a        0      1.565       route.rst
 91cf7c5  after register reduction    synthesis  +0.13 est.  0         n/a       n/a        n/a    1.064       area.rst
 91cf7c5  route, four timing scenes   routed     +0.393      0         +0.065    1,294      0      1.452       route.rst
-91cf7c5  whole sign-off run          sign-off   see signoff.rst                                               signoff.rst
+91cf7c5  whole sign-off run          sign-off   +0.553      0         +0.096    n/a        0      1.380       signoff.rst
+cfcde13  route of the frozen RTL     routed     +0.847      0         +0.049    n/a        0      1.447       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity; every such edge

@@ -57,3 +57,13 @@ What followed:
 Not run on the layout of the frozen RTL: the whole run. On that layout the layout checks that CI
 runs (placement, grid, macros, slack, routing) passed, as did the scan flush of all 16 chains and
 both equivalence proofs.
+
+Layout of the frozen RTL
+------------------------
+
+The flow rebuilt from the frozen RTL (commit cfcde13) in about 13 minutes. Extracted at the end
+of routing: core_clk setup +0.847 ns at ss, func hold +0.118 ns and shift hold +0.049 ns at ff,
+91,453 synthesized cells (1.067 mm2), 1.447 mm2 of final cells and 55.6% utilization. With the
+same configuration pointed at that layout, ``--only sdc,constrained,exceptions,macros,grid,
+placement,routing,slack`` passed every item, and ``--early`` on its placed DEF passed lock,
+placement, exceptions, constrained and sdc. The floorplan check failed only on utilization.
