@@ -79,7 +79,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
 #   handoff    GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, both modes, every corner
-.PHONY: all flow synth floorplan pdn place report picture cts route gds handoff clocks final-picture signoff \
+.PHONY: all flow synth floorplan pdn place report picture cts route gds handoff clocks final-picture signoff four-state \
 	versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -231,8 +231,14 @@ signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	scripts/own_pending clocks -- scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/clocks --threads $(THREADS) || failed="$$failed clock_report"; \
 	BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \
+	BUILD_DIR=$(BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
 	wait $$pid || failed="$$failed signoff"; \
 	tail -3 $(BUILD)/signoff/signoff.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# No control output unknown after reset, in a four-state simulation of the RTL
+four-state:
+	BUILD_DIR=$(BUILD)/four_state tests/four_state/run
+
 include tools/eqcheck.mk
 include ci.mk

@@ -29,6 +29,7 @@ ci-own: ci-flow
 	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def
 	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(CI)/scan_flush
 	BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
+	BUILD_DIR=$(CI)/four_state tests/four_state/run
 
 ci-eqcheck: ci-flow
 	$(MAKE) eqcheck
