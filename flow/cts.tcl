@@ -2,7 +2,7 @@
 source flow/load_scenes.tcl
 source flow/metrics.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -219,7 +219,9 @@ foreach inst [$block getInsts] {
 # Routing at the max rules came out up to three times slower on some long nets than estimated,
 # so slew and load keep a margin here.
 repair_design_all -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.15
+# Only the failing paths are repaired here: sizing every cell for slack upsized 15,000 cells on paths
+# that met, and the few that still fail are repaired on the global routes, whose wires are closer.
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.15 -few_cells
 detailed_placement
 check_placement
 global_connect

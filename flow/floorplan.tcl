@@ -1,8 +1,9 @@
 # Floorplan: die, rows, macros, pins and channel blockages
 source flow/load.tcl
 
-# Die 1.5 to 1; the core is 6978 sites by 787 rows, 3209.88 x 2140.64 um
-initialize_floorplan -site unithd -die_area {0 0 3240 2160} -core_area {14.72 10.88 3224.60 2151.52}
+# Die 1.5 to 1; the core is 7020 sites by 790 rows, 3229.20 x 2148.80 um. The grid has no ring and
+# the pins need no more than 5.5 um, so the core reaches that close to the die's edges.
+initialize_floorplan -site unithd -die_area {0 0 3240 2160} -core_area {5.52 5.44 3234.72 2154.24}
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 set block [ord::get_db_block]

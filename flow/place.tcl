@@ -2,7 +2,9 @@
 source flow/load.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer's own timing repair kept 13,700 buffers (0.075 mm2) for slack estimated on ideal
+# clocks; it is left out, and the repairs after the tree buffer only the paths that need it.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # Scan chains are stitched here, by location, once the flops have their places
 if {[file exists flow/scan_stitch.tcl]} {
@@ -13,8 +15,8 @@ if {[file exists flow/scan_stitch.tcl]} {
 estimate_parasitics -placement
 repair_design -case_ports
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2, so they keep a site free on each side
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
 

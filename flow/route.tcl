@@ -4,7 +4,7 @@ source flow/metrics.tcl
 set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set output $::env(FLOW_OUTPUT)
 set_extraction_rules_file $::env(RC_RULES_MAX)
 
@@ -23,7 +23,9 @@ write_stage_metrics ${output}_global.metrics "After global route, wires estimate
 set_dont_touch [get_cells scan_lockup_*]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 repair_design_all -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.12
+# Setup on global routes reads about 0.5 ns worse than after extraction, so no margin is kept there;
+# a margin of 0.1 ns upsized 3,400 cells on paths that met.
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.12
 detailed_placement
 check_placement
 global_route -start_incremental
