@@ -53,9 +53,12 @@ PLACE_INPUTS := $(BUILD)/pdn/$(TOP).odb flow/load.tcl flow/place.tcl $(FUNC_SDC)
 REPORT_INPUTS := $(BUILD)/place/$(TOP).odb flow/load.tcl flow/report.tcl $(FUNC_SDC)
 PICTURE_INPUTS := $(BUILD)/place/$(TOP).def flow/picture.tcl
 CTS_INPUTS := $(BUILD)/place/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/route.tcl $(FUNC_SDC) \
+	$(SHIFT_SDC)
+ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/eco.tcl $(FUNC_SDC) \
+	$(SHIFT_SDC)
 GDS_INPUTS := $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEFS)
-HANDOFF_INPUTS := $(BUILD)/route/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_PICTURE_INPUTS := $(FINAL)/$(TOP).def flow/final_picture.tcl
 
 # Settings that reach a stage by the environment count as its inputs too
@@ -64,6 +67,7 @@ SETTINGS_synth := $(SETTINGS) $(RTL_PARAMETERS)
 SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY)
 SETTINGS_cts := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX)
 SETTINGS_route := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_MIN)
+SETTINGS_eco := $(SETTINGS_route)
 SETTINGS_gds := $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS)
 SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN)
 
@@ -75,11 +79,12 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   report     setup by clock group and utilization, and a picture of the placement
 #   cts        port buffers, clock muxes to their ports, clock trees, scan_clk branches, repair in
 #              both modes at both corners
-#   route      global route, antennas, repair, detailed route, electrical repair, fill, final DEF and netlist
+#   route      global route, antennas, repair, detailed route, electrical repair, fill
+#   eco        rounds of electrical repair on extracted wires until none is over a limit; final DEF and netlist
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
 #   handoff    GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, both modes, every corner
-.PHONY: all flow synth floorplan pdn place report picture cts route gds handoff clocks final-picture signoff four-state \
+.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state \
 	versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -93,6 +98,7 @@ report: $(BUILD)/report/timing.rpt
 picture: $(BUILD)/place.png
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 gds: $(FINAL)/$(TOP).gds
 handoff: $(HANDOFF)/$(TOP).gds
 clocks: $(BUILD)/clocks/clock_report.txt
@@ -103,7 +109,7 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report \
-		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route \
+		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
 		$(FINAL) $(HANDOFF) $(BUILD)/clocks $(BUILD)/final.png $(BUILD)/gds $(BUILD)/signoff \
 		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush
 
@@ -122,6 +128,7 @@ $(BUILD)/report.sum: $(REPORT_INPUTS) tools/tools.mk
 $(BUILD)/picture.sum: $(PICTURE_INPUTS) tools/tools.mk
 $(BUILD)/cts.sum: $(CTS_INPUTS) tools/tools.mk
 $(BUILD)/route.sum: $(ROUTE_INPUTS) tools/tools.mk
+$(BUILD)/eco.sum: $(ECO_INPUTS) tools/tools.mk
 $(BUILD)/gds.sum: $(GDS_INPUTS) tools/tools.mk
 $(BUILD)/handoff.sum: $(HANDOFF_INPUTS) tools/tools.mk
 $(BUILD)/final-picture.sum: $(FINAL_PICTURE_INPUTS) tools/tools.mk
@@ -177,11 +184,16 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts.sum
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route.sum
 	$(call stage,route,FLOW_INPUT=$(BUILD)/cts/$(TOP).odb FLOW_OUTPUT=$(BUILD)/route/$(TOP) $(PNR_RUN) flow/route.tcl)
-	@mkdir -p $(FINAL)
-	cp $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v $(FINAL)/
 	@cat $(BUILD)/route/$(TOP).metrics
 
-$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/route/$(TOP).odb
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco.sum
+	$(call stage,eco,FLOW_INPUT=$(BUILD)/route/$(TOP).odb FLOW_OUTPUT=$(BUILD)/eco/$(TOP) $(PNR_RUN) flow/eco.tcl)
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(FINAL)/
+	@grep '^eco:' $(BUILD)/eco/eco.log
+	@cat $(BUILD)/eco/$(TOP).metrics
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/eco/$(TOP).odb
 
 $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 	$(call stage,gds,$(GDS_RUN) flow/gds.py $(FINAL)/$(TOP).def $@ --tech $(LAYOUT_TECH) \
@@ -204,7 +216,7 @@ $(BUILD)/model.sdc: $(FUNC_SDC)
 $(HANDOFF)/$(TOP)_%.lib: $(BUILD)/handoff.sum $(BUILD)/model.sdc
 	@mkdir -p $(HANDOFF)
 	$(call stage,handoff_$*,CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) MODEL_SDC=$(BUILD)/model.sdc \
-		FLOW_INPUT=$(BUILD)/route/$(TOP).odb FLOW_OUTPUT=$(HANDOFF)/$(TOP) $(PNR_RUN) flow/handoff.tcl)
+		FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$(HANDOFF)/$(TOP) $(PNR_RUN) flow/handoff.tcl)
 
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(FINAL)/$(TOP).gds
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/

@@ -21,7 +21,7 @@ ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(CI)/early
 
 ci-layout: ci-flow
-	signoff run signoff/$(TOP).toml --only sdc,constrained,exceptions,macros,grid,placement,routing,slack \
+	signoff run signoff/$(TOP).toml --only sdc,constrained,exceptions,macros,grid,placement,routing,slack,electrical \
 		-j $(SIGNOFF_JOBS) --out $(CI)/layout
 
 ci-own: ci-flow

@@ -36,17 +36,7 @@ write_stage_metrics ${output}_repaired.metrics "After repair on global routes"
 # Detailed route
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
 
-# Extracted wires, max rules at the slow corner and min rules at the fast one
-proc read_extraction {output} {
-    foreach {corner rules} [list slow $::env(RC_RULES_MAX) fast $::env(RC_RULES_MIN)] {
-        set_extraction_rules_file $rules
-        extract_parasitics
-        write_spef ${output}_$corner.spef
-        foreach mode {func shift} {
-            read_spef -corner ${mode}_$corner ${output}_$corner.spef
-        }
-    }
-}
+source flow/extraction.tcl
 
 # Electrical repair on extracted wires
 # Some long nets came out over the slew limit once extracted, so one round of repair runs on the
