@@ -84,7 +84,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
 #   handoff    GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, both modes, every corner
-.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state \
+.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin \
 	versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -244,6 +244,7 @@ signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 		--work $(BUILD)/clocks --threads $(THREADS) || failed="$$failed clock_report"; \
 	BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \
 	BUILD_DIR=$(BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
+	BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run || failed="$$failed residence_margin"; \
 	wait $$pid || failed="$$failed signoff"; \
 	tail -3 $(BUILD)/signoff/signoff.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
@@ -251,6 +252,10 @@ signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 # No control output unknown after reset, in a four-state simulation of the RTL
 four-state:
 	BUILD_DIR=$(BUILD)/four_state tests/four_state/run
+
+# Smallest residence margin and worst read-to-pin time, over the bench's PTP and workload runs
+residence-margin:
+	BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run
 
 include tools/eqcheck.mk
 include ci.mk

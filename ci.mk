@@ -30,6 +30,7 @@ ci-own: ci-flow
 	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(CI)/scan_flush
 	BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
 	BUILD_DIR=$(CI)/four_state tests/four_state/run
+	BUILD_DIR=$(CI)/residence_margin tests/residence_margin/run
 
 ci-eqcheck: ci-flow
 	$(MAKE) eqcheck
