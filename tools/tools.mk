@@ -15,3 +15,11 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(VIEWER) -version
 
 # GDS merge in KLayout's Python module
 GDS_RUN = $(PYTHON_EXE)
+
+# Every tool that the flow and the project's own checks run, for the presence check that CI makes first
+TOOLS_NEEDED := $(SYNTH) $(PNR) $(VIEWER) sta poppy eqcheck yosys verilator klayout
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(TOOLS_NEEDED)"
