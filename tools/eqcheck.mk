@@ -18,7 +18,8 @@ EQCHECK_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_PLACED_NETLIST := $(EQCHECK_DIR)/netlists/placed.v
 EQCHECK_FINAL_NETLIST ?= $(wildcard $(BUILD)/final/$(TOP).v)
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-final
+.PHONY: equivalence eqcheck eqcheck-synth eqcheck-placed eqcheck-final
+equivalence: eqcheck
 eqcheck: eqcheck-synth eqcheck-final
 
 # $(call eqcheck_ref,NAME,OPTIONS) writes the reference into $(EQCHECK_DIR)/NAME
