@@ -6,9 +6,9 @@
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout ci-own ci-eqcheck
+.PHONY: ci ci-function ci-flow ci-early ci-layout ci-own ci-equivalence
 
-ci: ci-function ci-flow ci-early ci-layout ci-own ci-eqcheck
+ci: ci-function ci-flow ci-early ci-layout ci-own ci-equivalence
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-function:
@@ -32,5 +32,5 @@ ci-own: ci-flow
 	BUILD_DIR=$(CI)/four_state tests/four_state/run
 	BUILD_DIR=$(CI)/residence_margin tests/residence_margin/run
 
-ci-eqcheck: ci-flow
-	$(MAKE) eqcheck
+ci-equivalence: ci-flow
+	$(MAKE) equivalence
