@@ -47,3 +47,12 @@ Resets
 ``hresetn`` must be released synchronously to ``hclk``, as AMBA requires, and held for at least
 two ``hclk`` cycles. A lane whose ``rx_clk`` stops resets itself and recovers when the clock
 returns, so the chip needs no per-lane reset.
+
+Results at hand-off
+-------------------
+
+The README's status table holds the figures of the hand-off layout with the run that made each:
+slack per mode and corner, insertion delay and skew per clock, static IR drop, power, and the
+restart and reset-assertion times. The run records in ``runs/`` give the sign-off report's key
+lines. Timing, power and IR drop that involve an SRAM rest on the kit's typical-only views, so
+those figures are estimates.

@@ -443,12 +443,12 @@ Item                                     Area mm2    Note
 synthesized logic                        0.92        planned at most (R12)
 scan, taps (15 um rule), tree, repair    0.20        about
 final cells and macros                   3.49        planned
-core at 55%                              6.87        3210 x 2140 um, as planned for eight lanes
+core                                     6.94        3229 x 2149 um, 5.5 um inside the die
 =======================================  ==========  =========================================
 
-The core keeps the size planned for eight lanes, the most that fits the 7 mm2 outline, because
-the synthesized logic came out above its plan (see the run records). The fourth row of column B
-holds logic instead of a mapping buffer.
+The core is the most that fits the 7 mm2 outline, because the synthesized logic came out above
+its plan (see the run records). The grid has no ring, so the core reaches to 5.5 um of the
+die's edges. The fourth row of column B holds logic instead of a mapping buffer.
 
 The die is 1.5 wide to 1 tall and cut into vertical bands that follow the data from west
 to east.
@@ -461,7 +461,7 @@ x (um)        Contents
 300 to 1003   column A: mapping buffers of lanes 0, 2, 4, 6 with 10 um halos
 1003 to 1320  column gap: egress of lanes 0, 2, 4, 6; ToD spine; core_clk trunk
 1320 to 2023  column B: mapping buffers of lanes 1, 3, 5
-2023 to 3210  egress of lanes 1, 3, 5; timestamp macros (north); framer and east output
+2023 to 3229  egress of lanes 1, 3, 5; timestamp macros (north); framer and east output
               registers (east edge); AHB slave and registers (north-east)
 ============  ==============================================================================
 

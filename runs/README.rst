@@ -16,7 +16,14 @@ Commit   Run                         Stage      WNS ns      TNS ns    Hold ns   
 91cf7c5  route, four timing scenes   routed     +0.393      0         +0.065    1,294      0      1.452       route.rst
 91cf7c5  whole sign-off run          sign-off   +0.553      0         +0.096    n/a        0      1.380       signoff.rst
 cfcde13  route of the frozen RTL     routed     +0.847      0         +0.049    n/a        0      1.447       signoff.rst
+cfcde13  trial flow3                 routed     +0.607      0         +0.069    n/a        0      1.457       area.rst
+cfcde13  trial flow4a                routed     +0.162      0         +0.076    n/a        0      1.447       area.rst
+863eb63  trial flow4b, kept          routed     +0.341      0         +0.081    n/a        0      1.427       area.rst
+863eb63  whole sign-off full2        sign-off   +0.299      0         +0.083    n/a        0      1.354       signoff.rst
+32131a5  ECO on extracted wires      routed     +0.605      0         +0.081    n/a        0      1.427       signoff.rst
+81f539d  whole sign-off full3        sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity; every such edge
-still had free physical tracks, and detailed routing finished without markers.
+still had free physical tracks, and detailed routing finished without markers. Cell area is the
+flow's count (taps included) on routed rows and sign-off's count (no taps) on sign-off rows.

@@ -30,14 +30,14 @@ adjusted capacity on 829 gcell edges, all with free physical tracks.
 Clocks
 ------
 
-==========  ======  =============  ======  =================
-Clock       Corner  Insertion ns   Skew    Limit
-==========  ======  =============  ======  =================
-core_clk    ss      4.171 to 4.560 0.389   4.5 ns, 0.6 ns
-rx_clk_*    ss      1.50 to 2.39   <=0.17  3.5 ns, 0.6 ns
-hclk        ss      2.80 to 2.89   0.085   0.6 ns skew
-scan_clk    ss      6.85 to 7.29   0.440   0.6 ns skew
-==========  ======  =============  ======  =================
+==========  ======  ==============  ======  =================
+Clock       Corner  Insertion ns    Skew    Limit
+==========  ======  ==============  ======  =================
+core_clk    ss      4.171 to 4.560  0.389   4.5 ns, 0.6 ns
+rx_clk_*    ss      1.50 to 2.39    <=0.17  3.5 ns, 0.6 ns
+hclk        ss      2.80 to 2.89    0.085   0.6 ns skew
+scan_clk    ss      6.85 to 7.29    0.440   0.6 ns skew
+==========  ======  ==============  ======  =================
 
 core_clk insertion misses its 4.5 ns limit by 60 ps at ss. The same tree settings gave 4.19 ns
 on the RTL before the register reduction, so the result moves by about 0.5 ns with placement:

@@ -1,5 +1,8 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+First run
+---------
 
 ``signoff run signoff/oboe_gmp.toml``, whole, in func and shift at ss_100C_1v60, tt_025C_1v80
 and ff_n40C_1v95, on the routed layout of the RTL at commit 91cf7c5 and the configuration of
@@ -59,7 +62,7 @@ runs (placement, grid, macros, slack, routing) passed, as did the scan flush of 
 both equivalence proofs.
 
 Layout of the frozen RTL
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow rebuilt from the frozen RTL (commit cfcde13) in about 13 minutes. Extracted at the end
 of routing: core_clk setup +0.847 ns at ss, func hold +0.118 ns and shift hold +0.049 ns at ff,
@@ -67,3 +70,99 @@ of routing: core_clk setup +0.847 ns at ss, func hold +0.118 ns and shift hold +
 same configuration pointed at that layout, ``--only sdc,constrained,exceptions,macros,grid,
 placement,routing,slack`` passed every item, and ``--early`` on its placed DEF passed lock,
 placement, exceptions, constrained and sdc. The floorplan check failed only on utilization.
+
+Second run: utilization and DRC settled, electrical failed
+----------------------------------------------------------
+
+After the utilization changes (runs/area.rst) the flow rebuilt the layout at commit 863eb63
+(``build/flow``, placement, tree and routing of the settings tried as flow4b). The whole run
+(``full2``, 39 minutes on eight jobs) passed 26 checks. DRC was clean: the eight npc.2 markers of
+the first run had been ``and2_0`` cells abutting ``o21ai`` and ``buf_1`` cells on their left, not
+tie cells, and the one-site padding that now covers ``and2_0`` removed them. drc failed only on
+its pending row, which had nothing left under it. structure and crossings passed with the
+configuration of commit a218072.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+           fail slew/func/ss_100C_1v60: 23 pins over; worst load_slew76336/A 2.077 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst load_slew76335/X 392.9 fF (at most 353.4)
+           fail slew/func/tt_025C_1v80: 9 pins over; worst _096298_/B 1.439 ns (at most 1)
+   OPEN  mutants      fail all: 60 % (at least 85), 18 of 30 caught
+
+The slew misses sat on buffers that the routed stage's own electrical repair had added. The
+router then took their nets round a crowded spot beside column B: the net from
+``load_slew76335`` to ``load_slew76336``, two cells 378 um apart, ran out to x = 2579 um and up
+to the die's north edge. A new ECO stage after routing (``flow/eco.tcl``) extracts, counts the
+pins over a slew or load limit in both modes, and repeats repair, incremental routing and
+extraction until none is left. On this layout one round took 50 pins to none, and setup and
+hold were unchanged (core_clk +0.605 ns at ss, hold +0.081 ns at ff in the flow's own timing).
+CI's layout checks now include electrical.
+
+The mutant bar was met with two new bench runs (ptp_bursts and scan_mode, commit 86957bf):
+26 of 30 drawn mutants are caught.
+
+Third run: every check but its record
+-------------------------------------
+
+``full3`` ran on the ECO layout at commit 81f539d with ``--record``, in 41 minutes on eight
+jobs (DRC took 41 of them). Verdict: SIGNOFF FAIL, 29 checks passed, and record failed only
+because its pending row had nothing under it once the run had written ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  bench        23 of 23 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       34 of 34 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  record       fail pending/*: nothing fails under the pending row oboe_gmp:record
+           note: 15 figures were written to runs/signoff.csv, not compared
+
+=========  ============  ========  ========  ========  ========
+Mode       Check         ss        tt        ff        Unit
+=========  ============  ========  ========  ========  ========
+func       setup         +0.808    +2.560    +3.242    ns
+func       hold          +0.364    +0.171    +0.098    ns
+shift      setup         +13.737   +16.841   +17.448   ns
+shift      hold          +0.364    +0.141    +0.085    ns
+=========  ============  ========  ========  ========  ========
+
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+synthesized cells           91,453 (25,970 registers)
+placed cells                106,207
+cell area                   1.354 mm2 by sign-off's count, 1.427 mm2 with taps
+macro area                  2.373 mm2
+core, die                   6.939 mm2, 6.998 mm2
+utilization                 54.77%
+lines, branches covered     99.4%, 99.3%
+mutants, drawn and control  26 of 30 (87%), 16 of 20 (80%)
+power (workload, tt)        293 mW, 97 mW of it in the SRAMs (estimate)
+static IR drop              0.17% (3.1 mV)
+router and DRC violations   0, 0
+==========================  ==============================================
+
+The surviving drawn mutants, and why each survives:
+
+* 1, ``take_kind_q`` never reset: its first value lasts one cycle after reset and is replaced
+  before the first valid ODU slot, so it never reaches a port.
+* 6, the parser's ``start0`` stuck at 1: it adds end-of-frame tags in gaps, which no later stage
+  reads, and timestamp pops that always find their entry queued. Three SFDs within four words
+  would show it, which the specification does not define.
+* 21, ``read_valid`` inverted in the correction stage's hold: the hold is only needed when a
+  cf word is read before its entry is filed, and the read side runs at least 32 words behind.
+* 28, the GMP engine's entry offset compared with 12 instead of 8: the framer buffer holds at
+  most three or four bytes when a block arrives, so the compare never sees 8 to 11.
+
+The project's own checks passed on the same layout: floorplan and scan (utilization 54.8%,
+aspect 1.5000, macros, pin sides, 16 chains of 1,623 to 1,624 flops), scan flush of all 16
+chains, restart phase (60 ns against 80 ns), four-state reset, residence margin (14 cycles
+against 3), clock report (core_clk 3.978 to 4.479 ns at ss, skew 0.500 ns) and equivalence of
+the synthesized and final netlists.
