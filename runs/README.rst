@@ -22,6 +22,7 @@ cfcde13  trial flow4a                routed     +0.162      0         +0.076    
 863eb63  whole sign-off full2        sign-off   +0.299      0         +0.083    n/a        0      1.354       signoff.rst
 32131a5  ECO on extracted wires      routed     +0.605      0         +0.081    n/a        0      1.427       signoff.rst
 81f539d  whole sign-off full3        sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
+94d2f7a  whole sign-off full4, PASS  sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity; every such edge

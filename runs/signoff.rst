@@ -161,6 +161,14 @@ The surviving drawn mutants, and why each survives:
 * 28, the GMP engine's entry offset compared with 12 instead of 8: the framer buffer holds at
   most three or four bytes when a block arrives, so the compare never sees 8 to 11.
 
+Fourth run: SIGNOFF PASS
+------------------------
+
+With ``runs/signoff.csv`` committed and the pending list empty, ``full4`` ran on the same layout
+at commit 94d2f7a in 45 minutes on eight jobs and ended ``SIGNOFF PASS oboe_gmp: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``. Its figures equal those of ``full3`` above,
+and record passed all 17 items.
+
 The project's own checks passed on the same layout: floorplan and scan (utilization 54.8%,
 aspect 1.5000, macros, pin sides, 16 chains of 1,623 to 1,624 flops), scan flush of all 16
 chains, restart phase (60 ns against 80 ns), four-state reset, residence margin (14 cycles
