@@ -167,7 +167,8 @@ Fourth run: SIGNOFF PASS
 With ``runs/signoff.csv`` committed and the pending list empty, ``full4`` ran on the same layout
 at commit 94d2f7a in 45 minutes on eight jobs and ended ``SIGNOFF PASS oboe_gmp: 30 passed;
 not applicable: frozen, rebuilt, levels, faults``. Its figures equal those of ``full3`` above,
-and record passed all 17 items.
+and record passed all 17 items. The same run with ``--release`` at commit 70a18db (44 minutes)
+also ended ``SIGNOFF PASS oboe_gmp: 30 passed``.
 
 The project's own checks passed on the same layout: floorplan and scan (utilization 54.8%,
 aspect 1.5000, macros, pin sides, 16 chains of 1,623 to 1,624 flops), scan flush of all 16
