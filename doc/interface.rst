@@ -125,4 +125,9 @@ Mapping buffer full                       Cannot happen in operation (Cm follows
                                           dropped and the lane's fill stays at 511.
 Mapping buffer empty                      The lane sends GFP idle frames until 32 words are
                                           held at a frame boundary.
+A third SFD before two earlier ones have  Its timestamp is dropped, and a frame with that SFD
+popped their timestamps (line errors)     leaves uncorrected. Every character still leaves
+                                          in place, and frames after a six-word gap are
+                                          corrected exactly (Oboe-GMP specification, Starts
+                                          and SFDs close together).
 ========================================  ====================================================

@@ -254,6 +254,52 @@ Bits       Contents
 The buffer's set point is 256 words. The parser writes up to one word a cycle against an
 average of 0.625, so the write side has headroom.
 
+Starts and SFDs close together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line errors and shortened preambles put ``/S/``, 0x55 and 0xD5 where a well-formed stream has
+none, and the parser handles them with the same rules. Every character still leaves on the
+lane's ODU0 in its place, and only the edits above change bytes. A frame ends at the first
+control character after its ``/S/``, so the ``/S/`` of the next frame or a code error ends it
+too. Such a frame does not end well, so its FCS is neither counted as bad nor replaced, and the
+characters after a code error belong to no frame until the next ``/S/``.
+
+The front end marks every 0xD5 code group that follows a 0x55 code group, inside or outside a
+frame. Each mark files one timestamp into the lane's two-entry queue and pops one. The queue
+can be followed word by word. For each FIFO word, in order:
+
+1. If the word carries a mark, its timestamp enters the queue. It is dropped if the queue
+   already holds two.
+2. Then at most one mark pops: the mark four words older than this word if there is one, else,
+   when a control character in this word ends a frame, the oldest mark not yet popped. The pop
+   takes the oldest timestamp. If the queue is empty, the pop finds no timestamp, and it also
+   drops the timestamp of a mark in the next word.
+
+A frame is corrected with the timestamp that the mark on its SFD word popped. A frame whose
+SFD word has no mark, or whose pop found no timestamp, has no timestamp. It is not corrected
+and not counted in EVENTS, but its IPv4 checksum is still cleared and its FCS replaced. A frame
+whose SFD follows 0x55, with no other mark in the five words before its SFD word, always gets
+its own timestamp. Every frame after a gap of at least six words (twelve characters) meets
+this, so the corrections after any such sequence are exact again.
+
+Some examples, with FIFO words shown as their two characters:
+
+================================================  =============================================
+Received                                          Outcome
+================================================  =============================================
+``[55 D5] [55 D5] [/S/ 55] [D5 ..]``: two stray   The frame's SFD is the third mark within four
+SFDs in a gap, then a frame with one preamble     words and nothing ends a frame in between, so
+byte                                              its timestamp is dropped and the frame leaves
+                                                  uncorrected.
+``[/S/ 55] [D5 55] [D5 ..] [/S/ 55] [D5 ..]``:    The second ``/S/`` ends the short frame and
+a short frame with two marks, then a frame        pops its first mark, so the queue has room
+                                                  and the frame is corrected.
+``[/S/ D5]``: no preamble byte                    No mark, so the frame leaves uncorrected.
+0x55 0xD5 pairs at the start of the destination   The frame's own mark is the oldest, so it is
+address                                           corrected. A later pair may lose its
+                                                  timestamp, which no frame uses.
+================================================  =============================================
+
 Egress
 ------
 
@@ -428,6 +474,49 @@ The GMP engine works from a calendar that ``odu_framer`` sends ahead of the east
 register, so it knows the payload bytes of coming cycles and reads a block's four words
 back to back just in time. The lane's LATENCY field reports the worst time, in core cycles,
 from the read of an SFD word to the SFD's egress, and the testbench prints it.
+
+Read-to-pin time
+~~~~~~~~~~~~~~~~
+
+LATENCY counts the cycles from the edge at which the read-address register loads an SFD word to
+the edge at which the east output register loads the SFD's byte. The calendar names each slot 32
+cycles before the east output register loads it. The engine registers the slot twice and sends a
+block's read request 12 cycles after the slot of the block's first byte, so the block's four read
+addresses load 16 to 19 cycles after that slot, and the first byte reaches the pins 16 cycles
+after the first read address.
+
+The correction stages keep three words of look-ahead, so a block's request reads the block's last
+word and the first three words of the next block. An SFD in word ``p`` (0 to 3) of its block is
+therefore read 17 + ``p`` cycles after the slot of the previous block's first byte when ``p`` is
+0 to 2, and 16 cycles after the slot of its own block's first byte when ``p`` is 3. With ``D``
+the calendar cycles from that first byte to the SFD byte, LATENCY is 15 - ``p`` + ``D`` for
+``p`` = 0 to 2 and 16 + ``D`` for ``p`` = 3. The wait for payload slots is ``D``.
+
+The SFD byte is byte ``q`` of its 64B/65B block, where ``q`` counts the block's control
+characters and the data characters before the SFD, so ``q`` is at most 7. Between the first byte
+of the previous block and the SFD byte lie the rest of that block, at a GFP-T frame boundary the
+superblock's flags and CRC-16 and the next frame's eight header bytes, and the ``q`` bytes, at
+most 7 + 3 + 8 + 8 = 26 GFP bytes. While a lane maps, its buffer holds far more than 32 words
+at every frame boundary, so no idle frame comes between two GFP-T frames. The worst ``D`` is
+
+=======================================================================  ======
+Part of ``D``                                                            Cycles
+=======================================================================  ======
+26 GFP bytes after the first, with at most two stuff bytes (Cm is at     14
+least 14390, one stuff byte in 18): 28 byte positions, 14 payload slots
+the eight valid words at a row start (columns 1 to 16), no payload       8
+invalid cycles of the 486-in-625 pattern in 29 cycles (never two in a    7
+row, at most 139 in 625)
+``D``, worst                                                             29
+=======================================================================  ======
+
+so LATENCY is at most 15 + 29 = 44 cycles, for an SFD in word 0 of the first block of a
+superblock that a row start splits from the block before. An SFD in word 3 gives at most 16 + 16
+= 32. When the SFD is followed in its block by data only, as in any frame longer than its
+preamble, ``q`` is the SFD's place in the block and the worst is 40. The testbench and the
+residence margin check fail above 44. A lane that stops mapping (MAP_ENABLE cleared or a lane
+reset) keeps its look-ahead words until it maps again, and LATENCY then counts that wait too, up
+to 255.
 
 Area, floorplan and clocks
 --------------------------

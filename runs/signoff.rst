@@ -149,17 +149,32 @@ static IR drop              0.17% (3.1 mV)
 router and DRC violations   0, 0
 ==========================  ==============================================
 
-The surviving drawn mutants, and why each survives:
+The surviving drawn mutants, and what became of each after the closure work:
 
-* 1, ``take_kind_q`` never reset: its first value lasts one cycle after reset and is replaced
-  before the first valid ODU slot, so it never reaches a port.
-* 6, the parser's ``start0`` stuck at 1: it adds end-of-frame tags in gaps, which no later stage
-  reads, and timestamp pops that always find their entry queued. Three SFDs within four words
-  would show it, which the specification does not define.
-* 21, ``read_valid`` inverted in the correction stage's hold: the hold is only needed when a
-  cf word is read before its entry is filed, and the read side runs at least 32 words behind.
-* 28, the GMP engine's entry offset compared with 12 instead of 8: the framer buffer holds at
-  most three or four bytes when a block arrives, so the compare never sees 8 to 11.
+* 6, the parser's ``start0`` stuck at 1: it ends a frame at every control character in a gap,
+  so marks there pop early. The specification now defines closely spaced starts and SFDs
+  (Parser, Starts and SFDs close together), and the bench run ``line_errors`` sends them on
+  lanes 1, 4 and 6. With the mutant copied by hand into lane 4, the frame after two stray SFDs
+  comes out corrected where it must not be, and the run fails (two frames and the EVENTS count
+  of lane 4). Not yet seen dead in a sign-off mutant run.
+* 21, ``read_valid`` inverted in the correction stage's hold: still survives, and the argument
+  is now checked. A check bound into every correction stage fails a run if a cf word reaches
+  stage 2 before its entry is ready, or fewer than 16 words after its filing. The sign-off
+  bench may not bind into the design, so the residence margin check compiles it with every
+  bench run. The PTP runs see at least 253 words, but resets_together with seed 1 saw 31, so
+  the earlier "at least 32 words" was a little too strong. ``+entry_lead_words=300`` makes the
+  check fail.
+* 28, the GMP engine's entry offset compared with 12 instead of 8: still survives, and the
+  argument is now checked in the same way. The wider compare would overwrite unread bytes only
+  if a block found five or more in the framer buffer, and the check fails a run when a block
+  finds more than four. The runs see at most three. ``+framer_fill_bytes=2`` makes it fail.
+* 1, ``take_kind_q`` never reset: still listed. A copy with the mutant on lanes 2 and 3 puts
+  the old slot kind into the lane output register four cycles after ``rst_n`` rises (0x3100 in
+  the core_reset run), but the east stage loads the FAS overhead word over it while the slot
+  timing starts, so ``odu_data`` does not change. The byte source that goes with it has no
+  reset either. When it names GFP header byte 6, the scrambler takes one extra byte before the
+  first GFP-T frame after the reset, which changes that frame's first 43 scrambled bits. No
+  bench run decodes the first ODU0 frame after a reset, and this was not seen in the copy.
 
 Fourth run: SIGNOFF PASS
 ------------------------
