@@ -199,28 +199,73 @@ $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 	$(call stage,gds,$(GDS_RUN) flow/gds.py $(FINAL)/$(TOP).def $@ --tech $(LAYOUT_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS))
 
-# Hand-off views: each corner's Liberty and SPEF in a session of its own, so no corner's delays leak into
-# another's. The LEF comes with the typical corner.
+# Hand-off views: each corner's SPEF and Liberty in sessions of their own, so no corner's delays leak into
+# another's. The SPEF comes from the extraction that sign-off makes, which finds about 8% less wire
+# capacitance than the layout tool's own. The LEF and the netlist with supplies come with the typical corner.
+include tools/handoff.mk
+
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 LIB_ss_100C_1v60 := $(CELL_LIB_SLOW)
 LIB_tt_025C_1v80 := $(CELL_LIB_TYPICAL)
 LIB_ff_n40C_1v95 := $(CELL_LIB_FAST)
 RULES_ss_100C_1v60 := $(RC_RULES_MAX)
 RULES_tt_025C_1v80 := $(RC_RULES_NOM)
 RULES_ff_n40C_1v95 := $(RC_RULES_MIN)
+SDC_func := $(FUNC_SDC)
+SDC_shift := $(SHIFT_SDC)
+HANDOFF_SPEF_SLOW := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
+HANDOFF_SDC_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_SPEF_SLOW)
+HANDOFF_VIEWS := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v \
+	$(HANDOFF_CORNERS:%=$(TOP)_%.spef) $(HANDOFF_CORNERS:%=$(TOP)_%.lib) $(HANDOFF_MODES:%=$(TOP)_%.sdc)
 
 # The timing models come from func.sdc without its driving cells, whose delay would go into every arc
 $(BUILD)/model.sdc: $(FUNC_SDC)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/handoff.sum $(BUILD)/model.sdc
-	@mkdir -p $(HANDOFF)
-	$(call stage,handoff_$*,CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) MODEL_SDC=$(BUILD)/model.sdc \
-		FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$(HANDOFF)/$(TOP) $(PNR_RUN) flow/handoff.tcl)
+$(BUILD)/handoff_spef.sum: $(FINAL)/$(TOP).def flow/handoff_spef.tcl $(SRAM_LEFS) tools/handoff.mk
+SETTINGS_handoff_spef := $(TECH_LEF) $(CELL_LEF) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN)
 
-$(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(FINAL)/$(TOP).gds
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
-	@ls $(HANDOFF)
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/handoff_spef.sum
+	@mkdir -p $(HANDOFF)
+	$(call stage,handoff_spef_$*,CORNER=$* CORNER_RULES=$(RULES_$*) FLOW_INPUT=$(FINAL)/$(TOP).def FLOW_OUTPUT=$@ \
+		$(HANDOFF_RUN) flow/handoff_spef.tcl)
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/handoff.sum $(BUILD)/model.sdc $(HANDOFF)/$(TOP)_%.spef
+	$(call stage,handoff_$*,CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_SPEF=$(HANDOFF)/$(TOP)_$*.spef \
+		MODEL_SDC=$(BUILD)/model.sdc FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$(HANDOFF)/$(TOP) \
+		$(PNR_RUN) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_power.v: $(HANDOFF)/$(TOP)_tt_025C_1v80.lib
+
+# Stand-alone SDC of each mode: the port budgets resolved on the routed layout at the slow corner
+$(BUILD)/handoff_sdc.sum: $(HANDOFF_SDC_INPUTS) tools/tools.mk
+
+$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/handoff_sdc.sum
+	$(call stage,handoff_sdc_$*,CORNER=ss_100C_1v60 MODE_SDC=$(SDC_$*) CORNER_SPEF=$(HANDOFF_SPEF_SLOW) \
+		FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
+
+# The GDS comes last, so that its date stands for the whole set
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/$(TOP)_%.sdc) \
+		$(FINAL)/$(TOP).gds scripts/handoff_manifest
+	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+	cp $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(HANDOFF)/
+	cp $(FINAL)/$(TOP).gds $@
+	scripts/handoff_manifest --folder $(HANDOFF) --layout $(BUILD)/eco/$(TOP).odb $(HANDOFF_VIEWS) > $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+# Read-back of the views in fresh timer sessions, against the newest sign-off run's slack figures, or
+# against HANDOFF_FIGURES (a JSON file of stated figures). It reads the views as they stand and builds
+# nothing, since a changed stage script would otherwise rebuild the layout first.
+HANDOFF_TOLERANCE_PS ?= 50
+HANDOFF_FIGURES ?=
+.PHONY: handoff-check
+handoff-check: scripts/handoff_readback
+	scripts/handoff_readback --handoff $(HANDOFF) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+		--sram-lef $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) \
+		--sram-lib $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib) \
+		--cell-lib-slow $(CELL_LIB_SLOW) --cell-lib-fast $(CELL_LIB_FAST) $(HANDOFF_FIGURES:%=--figures %) \
+		--tolerance-ps $(HANDOFF_TOLERANCE_PS) --timer $(HANDOFF_TOOL) --jobs $(THREADS) --work $(BUILD)/handoff_check
 
 $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 	@mkdir -p $(@D)
