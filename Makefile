@@ -89,7 +89,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 .DELETE_ON_ERROR:
 
 all: flow
-flow: place report picture gds final-picture
+flow: place report picture gds final-picture layout-picture
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
@@ -111,7 +111,7 @@ clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report \
 		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
 		$(FINAL) $(HANDOFF) $(BUILD)/clocks $(BUILD)/final.png $(BUILD)/gds $(BUILD)/signoff \
-		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush
+		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush $(BUILD)/layout.png
 
 # A stage runs again only when the content of its inputs changes. Its .sum file holds their hashes
 # and is rewritten only when they differ, so make's dates follow content.
@@ -276,6 +276,14 @@ $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 
 $(BUILD)/final.png: $(BUILD)/final-picture.sum
 	$(call stage,final-picture,FLOW_INPUT=$(FINAL)/$(TOP).def FLOW_OUTPUT=$@ $(VIEWER_RUN) flow/final_picture.tcl)
+
+# Picture for the README: SRAMs, cell density and the core_clk trunk, drawn from the final DEF
+PICTURE_RUN = $(GDS_RUN)
+.PHONY: layout-picture
+layout-picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
+	$(PICTURE_RUN) flow/layout_picture.py $< $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 # Sign-off of the final layout. The run takes up to an hour and 30 GB, so it goes in the background while the
 # project's own checks run beside it. The target fails if any of them does.

@@ -524,20 +524,29 @@ Area, floorplan and clocks
 Utilization is measured on the final layout as standard-cell area (taps included, fill
 and decap not) plus macro area, over the core area, and must be 55%.
 
+The first plan gave synthesis 0.92 mm2 (R12). The first synthesis at seven lanes gave 1.12 mm2,
+and after the register banks that only copied other values were removed, the frozen RTL
+synthesizes to 1.07 mm2 in 91,453 cells, near the 1.0 mm2 that the requirements estimate for
+this size. The area plan is therefore set from the measured figures:
+
 =======================================  ==========  =========================================
 Item                                     Area mm2    Note
 =======================================  ==========  =========================================
 7 mapping buffers, 683.1 x 416.5 um      1.992
 2 timestamp macros, 479.8 x 397.5 um     0.381
-synthesized logic                        0.92        planned at most (R12)
-scan, taps (15 um rule), tree, repair    0.20        about
-final cells and macros                   3.49        planned
-core                                     6.94        3229 x 2149 um, 5.5 um inside the die
+synthesized logic                        1.07        frozen RTL, LANES = 7
+scan, taps (14 um rule), trees, repair   0.36        on the final layout
+final cells                              1.43        at most
+final cells and macros                   3.80
+core at 55%                              6.91        3.80 / 0.55
 =======================================  ==========  =========================================
 
-The core is the most that fits the 7 mm2 outline, because the synthesized logic came out above
-its plan (see the run records). The grid has no ring, so the core reaches to 5.5 um of the
-die's edges. The fourth row of column B holds logic instead of a mapping buffer.
+A core of 6.91 mm2 at 1.5 to 1 is 3219 x 2146 um. The grid has no ring and the pins need
+5.5 um, so the die would be 3230 x 2157 um (6.97 mm2), under the 7 mm2 outline. We take the
+largest die under 7 mm2 on the 1.5 to 1 ratio, 3240 x 2160 um (6.998 mm2), whose core of
+3229.2 x 2148.8 um (6.94 mm2) holds the final cells at 54.8%, with about 0.2 points to spare
+for the trial-to-trial spread of placement and repair. The fourth row of column B holds logic
+instead of a mapping buffer.
 
 The die is 1.5 wide to 1 tall and cut into vertical bands that follow the data from west
 to east.

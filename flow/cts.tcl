@@ -39,34 +39,65 @@ detailed_placement
 set_extraction_rules_file $::env(RC_RULES_MAX)
 
 # Trees
-# Copies of the clock gates keep each gated branch local; without them the correction
-# stages' gates, which fan out over a millimetre, set the insertion delay of all of core_clk.
-# Trunks go on met3 and met4, whose resistance is a sixth of met1's and met2's.
-# The default slew aim built core_clk 17 to 20 cells deep, and the depth swings with the aim
-# from one placement to the next, so three looser aims are tried and the earliest tree is kept.
-# Up to a load ratio of 0.8 the register clock pins stay under 0.25 ns at the slow corner.
-proc core_clk_latest {} {
-    estimate_parasitics -placement
-    with_output_to_variable text {report_clock_latency -clocks core_clk -scenes func_slow}
-    if {![regexp {[-0-9.]+\s+([-0-9.]+)\s+latency} $text -> latest]} {
-        error "cts: no latency of core_clk"
-    }
-    return $latest
-}
+# core_clk has a trunk of its own down to taps and clock gate copies (flow/clock_trunk.tcl), and the
+# tree builder works only below them. hclk's registers outside the status mirror's gate get a tap
+# beside the gate, so the gated and the free branch can be balanced against each other. The rx
+# trees are built from their muxes. Trunks go on met3 and met4, whose resistance is a sixth of
+# met1's and met2's.
+source flow/clock_trunk.tcl
 
-set best_ratio {}
-foreach ratio {0.6 0.7 0.8} {
-    clock_tree_synthesis -max_skew 0.55 -clone_clock_gates -load_ratio $ratio -apply_ndr none
-    set latest [core_clk_latest]
-    puts [format "cts: load ratio %.1f, core_clk reaches its last register at %.3f ns" $ratio $latest]
-    if {$best_ratio eq {} || $latest < $best_latest} {
-        set best_ratio $ratio
-        set best_latest $latest
+foreach inst $clock_muxes {
+    if {[[[$inst findITerm A0] getNet] getName] eq "hclk"} {
+        set hclk_net [[$inst findITerm X] getNet]
     }
 }
-if {$best_ratio != $ratio} {
-    clock_tree_synthesis -max_skew 0.55 -clone_clock_gates -load_ratio $best_ratio -apply_ndr none
-    puts [format "cts: load ratio %.1f kept, core_clk reaches its last register at %.3f ns" $best_ratio [core_clk_latest]]
+set hclk_loads {}
+set hclk_gates {}
+foreach iterm [$hclk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        lappend hclk_gates [[$iterm getInst] getName]
+    } else {
+        lappend hclk_loads $iterm
+    }
+}
+set xs [lmap iterm $hclk_loads { lindex [pin_centre $iterm] 0 }]
+set ys [lmap iterm $hclk_loads { lindex [pin_centre $iterm] 1 }]
+stage sky130_fd_sc_hd__clkbuf_16 hclk_tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $hclk_loads
+detailed_placement
+
+set clock_nets [concat $tap_nets $gate_nets hclk_tap_net]
+foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk ne "NULL" && [[$gclk getNet] getName] ni $clock_nets} {
+        lappend clock_nets [[$gclk getNet] getName]
+    }
+}
+foreach inst $clock_muxes {
+    if {$inst ne $clock_mux} {
+        lappend clock_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+# A slew aim of 0.35 ns at the registers, against the default 0.18 ns, lets a leaf drive more of
+# them, so the trees below the taps are a level shallower (runs/clock_tree.rst).
+clock_tree_synthesis -clk_nets $clock_nets -max_skew 0.3 -max_slew 0.35 -apply_ndr none
+
+# Balance below the trunk
+# The regions' own trees differ in depth with their sinks, so each tap or gate that is early gets
+# delay cells in front of it (flow/clock_balance.tcl).
+source flow/clock_balance.tcl
+dict for {clock regions} [clock_regions] {
+    set samples [region_samples $regions]
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        if {![pad_inputs [region_arrivals $clock $samples] $clock]} {
+            break
+        }
+        detailed_placement
+    }
 }
 report_clock_latency > $::env(FLOW_OUTPUT)_latency.rpt
 
@@ -80,17 +111,9 @@ write_stage_metrics $::env(FLOW_OUTPUT)_tree.metrics "Clock trees built, before 
 # scan_clk enters in the south and reaches every tree through its mux, so each mux gets a
 # repeated branch of its own from the port, and the branches into the short trees (rx, hclk)
 # are delayed until every register sees scan_clk at about the same time in shift.
-proc pin_arrival {pin clock scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
-    if {![regexp "\\($clock \\^\\) \[rf\] (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "cts: no arrival of $clock at $pin"
-    }
-    expr {($early + $late) / 2}
-}
-
 proc insert_before {pin cell x y} {
     set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name scan_clk_branch -net_name scan_clk_branch]
+        -buffer_name scan_clk_branch -net_name scan_clk_branch_net]
     return [get_full_name $inst]/A
 }
 
@@ -166,51 +189,16 @@ foreach inst $clock_muxes {
 }
 detailed_placement
 
-set mux_clocks {}
-foreach inst $clock_muxes {
-    set port [[lindex [[[$inst findITerm A0] getNet] getBTerms] 0] getName]
-    foreach clock [all_clocks] {
-        if {$port in [lmap source [get_property $clock sources] { get_full_name $source }]} {
-            dict set mux_clocks [$inst getName] [get_name $clock]
-        }
-    }
-}
+set mux_clocks [mux_clocks]
 for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
-    set arrivals {}
-    dict for {mux clock} $mux_clocks {
-        set tree [expr {[mean_clock_arrival $clock func_slow] - [pin_arrival $mux/X $clock func_slow]}]
-        dict set arrivals $mux [expr {[pin_arrival $mux/A1 scan_clk shift_slow] + $tree}]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set padded 0
-    dict for {mux arrival} $arrivals {
-        set short [expr {$latest - $arrival}]
-        puts [format "scan_clk round %d: %-40s %6.3f ns early" $round [string map [list \\ ""] $mux] $short]
-        if {$short < 0.15} {
-            continue
-        }
-        # A delay gate takes about 1.0 ns at the slow corner and a clkbuf_2 about 0.13 ns; each round
-        # fills four fifths of the gap, since a pad that overshoots makes another branch the latest.
-        lassign [[$block findInst $mux] getLocation] x y
-        set gap [expr {0.8 * $short}]
-        set cells [lrepeat [expr {int($gap / 1.0)}] sky130_fd_sc_hd__dlygate4sd3_1]
-        lappend cells {*}[lrepeat [expr {int(fmod($gap, 1.0) / 0.13)}] sky130_fd_sc_hd__clkbuf_2]
-        if {![llength $cells]} {
-            set cells sky130_fd_sc_hd__clkbuf_2
-        }
-        foreach cell $cells {
-            insert_before $mux/A1 $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-        }
-        incr padded
-    }
-    if {!$padded} {
+    if {![pad_inputs [scan_arrivals $mux_clocks] scan_clk]} {
         break
     }
     detailed_placement
 }
 foreach inst [$block getInsts] {
-    if {[string match scan_clk_branch* [$inst getName]]} {
+    if {[string match scan_clk_* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
     }
 }

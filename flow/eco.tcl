@@ -1,5 +1,5 @@
-# ECO on the routed design: electrical repair on extracted wires, round by round, until no pin
-# breaks a slew or load limit in either mode
+# ECO on the routed design: hold and electrical repair on extracted wires, round by round, each
+# followed by incremental routing and a new extraction
 source flow/load_scenes.tcl
 source flow/metrics.tcl
 source flow/extraction.tcl
@@ -29,18 +29,13 @@ proc electrical_violations {} {
     return $count
 }
 
-# A repair can move a net onto a detour round a crowded spot, as the routed stage's own round did
-# beside column B (393 fF on one buf_4), so the rounds go on until extraction finds nothing.
-write_views $output $fillers
-read_extraction $output
-set round 0
-while {[set violations [electrical_violations]] > 0 && $round < 4} {
-    incr round
-    puts "eco: round $round, $violations pins over a slew or load limit"
-    report_check_types -max_slew -max_capacitance -violators -max_count 20
+# Edits on the routed design: the body runs between the incremental global routes, then the
+# changed nets are routed again and the design extracted
+proc routed_edit {body} {
+    global output fillers
     remove_fillers
     global_route -start_incremental
-    repair_design_all -slew_margin 10 -cap_margin 10
+    uplevel 1 $body
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
@@ -49,6 +44,30 @@ while {[set violations [electrical_violations]] > 0 && $round < 4} {
     global_connect
     write_views $output $fillers
     read_extraction $output
+}
+
+write_views $output $fillers
+read_extraction $output
+
+# Hold on extracted wires
+set hold [tcl::mathfunc::min {*}[lmap scene {func_slow func_fast shift_slow shift_fast} { worst_slack -min -scene $scene }]]
+puts [format "eco: worst hold slack %.3f ns" $hold]
+if {$hold < 0.02} {
+    routed_edit {
+        repair_timing -hold -hold_margin 0.05
+    }
+}
+
+# A repair can move a net onto a detour round a crowded spot, as the routed stage's own round did
+# beside column B (393 fF on one buf_4), so the rounds go on until extraction finds nothing.
+set round 0
+while {[set violations [electrical_violations]] > 0 && $round < 4} {
+    incr round
+    puts "eco: round $round, $violations pins over a slew or load limit"
+    report_check_types -max_slew -max_capacitance -violators -max_count 20
+    routed_edit {
+        repair_design_all -slew_margin 10 -cap_margin 10
+    }
 }
 puts "eco: $violations pins over a slew or load limit after $round rounds"
 

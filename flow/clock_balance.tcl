@@ -1,0 +1,121 @@
+# Clock balance: delay cells in front of the early branches of a clock, on estimated wires
+
+proc pin_arrival {pin clock scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) \[rf\] (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock balance: no arrival of $clock at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Regions are given as cell, input pin and output pin. Each stands for the register and SRAM clock
+# pins that its output reaches, of which some twenty are sampled.
+proc region_samples {regions} {
+    set samples {}
+    foreach {cell input output} $regions {
+        set pins [lmap pin [get_fanout -from [get_pins $cell/$output] -endpoints_only] { get_full_name $pin }]
+        set pins [lsearch -all -inline -not $pins $cell/$output]
+        if {![llength $pins]} {
+            error "clock balance: $cell drives no clock pin"
+        }
+        set step [expr {max(1, [llength $pins] / 24)}]
+        set sample {}
+        for {set i 0} {$i < [llength $pins]} {incr i $step} {
+            lappend sample [lindex $pins $i]
+        }
+        dict set samples $cell/$input $sample
+    }
+    return $samples
+}
+
+proc region_arrivals {clock samples} {
+    set arrivals {}
+    dict for {input sample} $samples {
+        set values [lmap pin $sample { pin_arrival $pin $clock func_slow }]
+        dict set arrivals $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $arrivals
+}
+
+# Pads every input that is more than about 0.12 ns early against the latest. A delay gate takes about
+# 0.9 ns at the slow corner and a small clock buffer about 0.2 ns; a round fills four fifths of the
+# gap, since a pad that overshoots makes another branch the latest. Returns the inputs padded.
+proc pad_inputs {arrivals prefix} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set padded 0
+    dict for {input arrival} $arrivals {
+        set gap [expr {0.8 * ($latest - $arrival)}]
+        set gates [expr {int($gap / 0.9)}]
+        set cells [lrepeat $gates sky130_fd_sc_hd__dlygate4sd3_1]
+        lappend cells {*}[lrepeat [expr {round(($gap - 0.9 * $gates) / 0.2)}] sky130_fd_sc_hd__clkbuf_2]
+        if {![llength $cells]} {
+            continue
+        }
+        set owner [file dirname $input]
+        set inst [[ord::get_db_block] findInst $owner]
+        lassign [$inst getLocation] x y
+        set touch [$inst isDoNotTouch]
+        unset_dont_touch [get_cells $owner]
+        foreach cell $cells {
+            set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $input] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${prefix}_balance -net_name ${prefix}_balance_net]
+            set_dont_touch $inst
+        }
+        if {$touch} {
+            set_dont_touch [get_cells $owner]
+        }
+        incr padded
+    }
+    puts [format "%s balance: latest %.3f ns, %d inputs padded" $prefix $latest $padded]
+    return $padded
+}
+
+# scan_clk reaches each functional tree through that tree's mux, so a mux's arrival in shift is
+# scan_clk's arrival at its A1 pin plus the functional tree below the mux
+proc scan_arrivals {mux_clocks} {
+    set arrivals {}
+    dict for {mux clock} $mux_clocks {
+        set tree [expr {[mean_clock_arrival $clock func_slow] - [pin_arrival $mux/X $clock func_slow]}]
+        dict set arrivals $mux/A1 [expr {[pin_arrival $mux/A1 scan_clk shift_slow] + $tree}]
+    }
+    return $arrivals
+}
+
+# Clock muxes by the functional clock at their A0 pin
+proc mux_clocks {} {
+    set clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *clk_mux.u_mux [$inst getName]]} {
+            continue
+        }
+        set port [[lindex [[[$inst findITerm A0] getNet] getBTerms] 0] getName]
+        foreach clock [all_clocks] {
+            if {$port in [lmap source [get_property $clock sources] { get_full_name $source }]} {
+                dict set clocks [$inst getName] [get_name $clock]
+            }
+        }
+    }
+    return $clocks
+}
+
+# Regions of the two gated clocks: core_clk's taps and gates, hclk's tap and gate
+proc clock_regions {} {
+    set core {}
+    set fabric {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match core_clk_tap_* $name]} {
+            lappend core $name A X
+        } elseif {$name eq "hclk_tap"} {
+            lappend fabric $name A X
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            if {[catch {pin_arrival $name/CLK core_clk func_slow}]} {
+                lappend fabric $name CLK GCLK
+            } else {
+                lappend core $name CLK GCLK
+            }
+        }
+    }
+    dict create core_clk $core hclk $fabric
+}
