@@ -84,7 +84,9 @@ port. A reset of one domain alone behaves as follows.
   AHB write waits (``hreadyout`` low) until the core has left reset and taken the settings,
   and after every core reset the AHB side sends all settings to the core again. Status
   registers read the last values that the core sent until the core sends new ones (within
-  one microsecond).
+  one microsecond). After a core reset the payload of the first ODU0 frame is mapped at the
+  nominal Cm of 14407, its first data byte starts a GFP frame, and the scrambler starts from
+  all zeros.
 * ``hresetn`` alone: the register file returns to its defaults, the AHB side sends those
   defaults to the core, and the ODU0 output is unaffected except through the settings.
   Status registers read zero until the core's next snapshot arrives.

@@ -168,13 +168,15 @@ The surviving drawn mutants, and what became of each after the closure work:
   argument is now checked in the same way. The wider compare would overwrite unread bytes only
   if a block found five or more in the framer buffer, and the check fails a run when a block
   finds more than four. The runs see at most three. ``+framer_fill_bytes=2`` makes it fail.
-* 1, ``take_kind_q`` never reset: still listed. A copy with the mutant on lanes 2 and 3 puts
-  the old slot kind into the lane output register four cycles after ``rst_n`` rises (0x3100 in
-  the core_reset run), but the east stage loads the FAS overhead word over it while the slot
-  timing starts, so ``odu_data`` does not change. The byte source that goes with it has no
-  reset either. When it names GFP header byte 6, the scrambler takes one extra byte before the
-  first GFP-T frame after the reset, which changes that frame's first 43 scrambled bits. No
-  bench run decodes the first ODU0 frame after a reset, and this was not seen in the copy.
+* 1, ``take_kind_q`` never reset: still survives, because no port can show it in func mode.
+  The sign-off mutant does not hold the register through a reset but loads it at every
+  core_clk edge from the end of the slot line, which the core reset clears, and the core reset
+  synchronizer keeps that reset for two edges after ``rst_n`` rises, so the register is zero
+  before any later stage runs (only a pulse that sees no clock edge, possible in scan mode
+  alone, would leave it stale). The core_reset and resets_together runs now decode every GFP-T
+  frame from the first ODU0 frame after each reset, and with them the earlier hand copy, which
+  held the old kind through the reset, fails resets_together on the first frame's superblock
+  CRC-16, while the sign-off netlist with ``+signoff_mutant=1`` passes both runs.
 
 Fourth run: SIGNOFF PASS
 ------------------------
