@@ -286,10 +286,12 @@ $(BUILD)/layout.png: $(FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
 	$(PICTURE_RUN) flow/layout_picture.py $< $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 # Sign-off of the final layout. The run takes up to an hour and 30 GB, so it goes in the background while the
-# project's own checks run beside it. The target fails if any of them does.
+# project's own checks run beside it. The target fails if any of them does. SIGNOFF_FLAGS=--record writes the
+# run's figures into runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@mkdir -p $(BUILD)/signoff $(BUILD)/clocks
-	@signoff run signoff/$(TOP).toml > $(BUILD)/signoff/signoff.log 2>&1 & pid=$$!; failed=; \
+	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & pid=$$!; failed=; \
 	echo "signoff: $(BUILD)/signoff/signoff.log"; \
 	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def || failed="$$failed check_floorplan"; \
 	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
