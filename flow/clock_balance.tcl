@@ -37,19 +37,22 @@ proc region_arrivals {clock samples} {
     return $arrivals
 }
 
-# Pads every input that is more than about 0.12 ns early against the latest. A delay gate takes about
-# 0.9 ns at the slow corner and a small clock buffer about 0.2 ns; a round fills four fifths of the
-# gap, since a pad that overshoots makes another branch the latest. Returns the inputs padded.
-proc pad_inputs {arrivals prefix} {
+# Pads every input that is more than least early against the latest, with delay gates and small
+# clock buffers of the given delays at the slow corner. A round fills four fifths of the gap, since a
+# pad that overshoots makes another branch the latest. Returns the inputs padded.
+proc pad_inputs {arrivals prefix gate_delay buffer_delay least} {
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set padded 0
     dict for {input arrival} $arrivals {
-        set gap [expr {0.8 * ($latest - $arrival)}]
-        set gates [expr {int($gap / 0.9)}]
-        set cells [lrepeat $gates sky130_fd_sc_hd__dlygate4sd3_1]
-        lappend cells {*}[lrepeat [expr {round(($gap - 0.9 * $gates) / 0.2)}] sky130_fd_sc_hd__clkbuf_2]
-        if {![llength $cells]} {
+        set short [expr {$latest - $arrival}]
+        if {$short < $least} {
             continue
+        }
+        set gap [expr {0.8 * $short}]
+        set cells [lrepeat [expr {int($gap / $gate_delay)}] sky130_fd_sc_hd__dlygate4sd3_1]
+        lappend cells {*}[lrepeat [expr {int(fmod($gap, $gate_delay) / $buffer_delay)}] sky130_fd_sc_hd__clkbuf_2]
+        if {![llength $cells]} {
+            set cells sky130_fd_sc_hd__clkbuf_2
         }
         set owner [file dirname $input]
         set inst [[ord::get_db_block] findInst $owner]

@@ -86,14 +86,15 @@ foreach inst $clock_muxes {
 clock_tree_synthesis -clk_nets $clock_nets -max_skew 0.3 -max_slew 0.35 -apply_ndr none
 
 # Balance below the trunk
-# The regions' own trees differ in depth with their sinks, so each tap or gate that is early gets
-# delay cells in front of it (flow/clock_balance.tcl).
+# The regions' own trees differ in depth with their sinks, so each tap or gate that is more than
+# 0.25 ns early gets delay cells in front of it (flow/clock_balance.tcl). A delay gate there takes
+# about 0.9 ns at the slow corner and a clkbuf_2 about 0.2 ns.
 source flow/clock_balance.tcl
 dict for {clock regions} [clock_regions] {
     set samples [region_samples $regions]
     for {set round 0} {$round < 8} {incr round} {
         estimate_parasitics -placement
-        if {![pad_inputs [region_arrivals $clock $samples] $clock]} {
+        if {![pad_inputs [region_arrivals $clock $samples] $clock 0.9 0.2 0.25]} {
             break
         }
         detailed_placement
@@ -189,10 +190,11 @@ foreach inst $clock_muxes {
 }
 detailed_placement
 
+# A delay gate in front of a mux takes about 1.0 ns at the slow corner and a clkbuf_2 about 0.13 ns.
 set mux_clocks [mux_clocks]
 for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
-    if {![pad_inputs [scan_arrivals $mux_clocks] scan_clk]} {
+    if {![pad_inputs [scan_arrivals $mux_clocks] scan_clk 1.0 0.13 0.15]} {
         break
     }
     detailed_placement
