@@ -81,9 +81,10 @@ foreach inst $clock_muxes {
         lappend clock_nets [[[$inst findITerm X] getNet] getName]
     }
 }
-# A slew aim of 0.35 ns at the registers, against the default 0.18 ns, lets a leaf drive more of
-# them, so the trees below the taps are a level shallower (runs/clock_tree.rst).
-clock_tree_synthesis -clk_nets $clock_nets -max_skew 0.3 -max_slew 0.35 -apply_ndr none
+# A slew aim of 0.25 ns at the registers at the slow corner, against the default 0.18 ns, lets a leaf
+# drive more of them, so the trees below the taps are a level shallower. An aim of 0.35 ns gave 176 ps
+# at the typical corner, over sign-off's 150 ps (runs/clock_tree.rst).
+clock_tree_synthesis -clk_nets $clock_nets -max_skew 0.3 -max_slew 0.25 -apply_ndr none
 
 # Balance below the trunk
 # The regions' own trees differ in depth with their sinks, so each tap or gate that is more than
