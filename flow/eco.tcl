@@ -18,13 +18,17 @@ proc write_views {output fillers} {
     write_verilog -remove_cells $fillers $output.v
 }
 
+# Sign-off's extraction read two pins 5 and 6 ps over the 1 ns slew limit that this extraction
+# put just under it (release trial rel3), so a pin counts here from 0.97 ns on.
 proc electrical_violations {} {
     set count 0
     foreach mode {func shift} {
         set_mode $mode
+        set_max_transition 0.97 [current_design]
         incr count [sta::max_slew_violation_count]
         incr count [sta::max_capacitance_violation_count]
     }
+    read_modes
     set_mode func
     return $count
 }
