@@ -18,13 +18,14 @@ proc write_views {output fillers} {
     write_verilog -remove_cells $fillers $output.v
 }
 
-# Sign-off's extraction read two pins 5 and 6 ps over the 1 ns slew limit that this extraction
-# put just under it (release trial rel3), so a pin counts here from 0.97 ns on.
+# Sign-off's extraction read two pins at 1.006 ns against the 1 ns slew limit that this extraction put
+# at 0.856 ns (release trial rel3), since it counts far less resistance in the upper vias, so a pin
+# counts here from 0.85 ns on and the repair aims a fifth under the limit.
 proc electrical_violations {} {
     set count 0
     foreach mode {func shift} {
         set_mode $mode
-        set_max_transition 0.97 [current_design]
+        set_max_transition 0.85 [current_design]
         incr count [sta::max_slew_violation_count]
         incr count [sta::max_capacitance_violation_count]
     }
@@ -70,7 +71,7 @@ while {[set violations [electrical_violations]] > 0 && $round < 4} {
     puts "eco: round $round, $violations pins over a slew or load limit"
     report_check_types -max_slew -max_capacitance -violators -max_count 20
     routed_edit {
-        repair_design_all -slew_margin 10 -cap_margin 10
+        repair_design_all -slew_margin 20 -cap_margin 10
     }
 }
 puts "eco: $violations pins over a slew or load limit after $round rounds"
