@@ -246,7 +246,9 @@ $(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/handoff_sdc.sum
 		FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
 
 # The GDS comes last, so that its date stands for the whole set
+# The SPEF files are named here too, or make takes them for intermediate files and deletes them.
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/$(TOP)_%.sdc) \
+		$(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) \
 		$(FINAL)/$(TOP).gds scripts/handoff_manifest
 	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 	cp $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(HANDOFF)/
