@@ -117,7 +117,8 @@ plan. The last column names the test or run that covers the case.
      - medium
      - ``core_clk`` pin above the column gap, trunk down the gap and along the channels, taps
        in free rows only.
-     - first clock tree: insertion, skew and picture
+     - clock trunk of ``flow/clock_trunk.tcl``: insertion, skew and picture (run record
+       core_clk trunk, clock report of release 1.0)
    * - C1
      - The correctionField's four words can span two 64B/65B blocks read 6.4 cycles apart,
        so a carry from the last word cannot reach the first word in time.

@@ -23,6 +23,11 @@ cfcde13  trial flow4a                routed     +0.162      0         +0.076    
 32131a5  ECO on extracted wires      routed     +0.605      0         +0.081    n/a        0      1.427       signoff.rst
 81f539d  whole sign-off full3        sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
 94d2f7a  whole sign-off full4, PASS  sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
+5ee6327  trunk trials e1 to e9       tree       n/a         n/a       n/a       n/a        n/a    n/a         clock_tree.rst
+5ee6327  trunk trial build/tree2     routed     +0.221      0         +0.075    n/a        0      1.424       clock_tree.rst
+1e220b2  whole sign-off rel2         sign-off   met         0         met       n/a        0      n/a         signoff.rst
+6eacb77  whole sign-off rel3         sign-off   +0.626      0         +0.092    n/a        0      1.358       signoff.rst
+8c9ff55  whole sign-off rel5, 1.0    sign-off   +0.552      0         +0.092    n/a        0      1.358       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity; every such edge

@@ -192,3 +192,46 @@ aspect 1.5000, macros, pin sides, 16 chains of 1,623 to 1,624 flops), scan flush
 chains, restart phase (60 ns against 80 ns), four-state reset, residence margin (14 cycles
 against 3), clock report (core_clk 3.978 to 4.479 ns at ss, skew 0.500 ns) and equivalence of
 the synthesized and final netlists.
+
+Release 1.0: the designed clock trunk
+-------------------------------------
+
+The layout was rebuilt with the core_clk trunk of ``flow/clock_trunk.tcl`` (runs/clock_tree.rst).
+Each candidate was made by ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of its
+commit, with an empty build folder, and the project's own checks ran beside sign-off.
+
+* ``rel2`` (commit 1e220b2): every check passed but clocks. With a slew aim of 0.35 ns at the
+  slow corner, 396 of 25,978 clock pins saw more than 150 ps at the typical corner (worst
+  176.17 ps). The aim became 0.25 ns, and the balance stopped padding every region to within a
+  cell of the latest, which had let the regions creep to 4.16 ns.
+* ``rel3`` (commit 6eacb77): ``SIGNOFF FAIL oboe_gmp (not signed off): 28 passed; failed:
+  electrical``. Two pins were over the 1 ns slew limit at ss, ``_122639_/A`` at 1.006 ns and
+  ``_109840_/B`` at 1.005 ns, which the layout tool's extraction, with far less via
+  resistance, put at 0.856 ns. The own checks passed, with core_clk at 3.632 to 4.000 ns and skew
+  0.368 ns. The ECO's electrical rounds now count a pin from 0.85 ns and repair to 20% under the
+  limit; on the same routed design the first round found 384 such pins and the second 18.
+* ``rel5`` (commit 8c9ff55, the release): the stages up to routing were those of ``rel3``,
+  whose inputs are unchanged in content, and the ECO, GDS, hand-off views and sign-off were made
+  again. It ended ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record`` in 40 minutes, and every project check passed
+  (floorplan and scan 14 of 14, scan flush of 16 chains, clock report, restart phase 60 ns,
+  four-state reset, residence margin 14 cycles and read-to-pin 33 cycles against 44).
+  ``--record`` wrote its figures into ``runs/signoff.csv``, committed after it.
+
+=================================  ==============================================
+Figure, rel5                       Value
+=================================  ==============================================
+setup, func                        +0.552 ns (ss), +2.645 (tt), +3.333 (ff)
+hold, func                         +0.419 ns (ss), +0.194 (tt), +0.092 (ff)
+setup, shift                       +15.290 ns (ss), +16.933 (tt), +17.538 (ff)
+hold, shift                        +0.349 ns (ss), +0.193 (tt), +0.092 (ff)
+clock slew at registers, tt        at most 127 ps (limit 150)
+cells (sign-off, no taps)          1.358 mm2, utilization 54.83%
+mutants, drawn and control         27 of 30 (90%), 16 of 20 (80%)
+coverage                           lines 99.4%, branches 99.3%
+power (workload, tt)               291 mW, 97 mW of it in the SRAMs (estimate)
+static IR drop                     0.17% (3.1 mV)
+router and DRC violations          0, 0
+=================================  ==============================================
+
+The surviving drawn mutants are 1, 21 and 28, as described above; mutant 6 is now caught.
