@@ -97,6 +97,41 @@ The minimum lengths cover the longest synchronizer and handshake that each reset
 clear: two edges of the slowest clock that the reset reaches (hclk, 40 ns) plus the
 settings handshake (five hclk cycles) for ``rst_n``, rounded up.
 
+First frame counted after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears every lane's FRAMES count, and the lanes miss the frames that arrive while
+they leave reset and align. A lane's FRAMES register reads the first frame after ``rst_n``
+rises no later than the sum below, where ``L`` is the longest frame on the line in bytes,
+from the destination address to the FCS.
+
+========================  ==================================================================
+At most                   Part
+========================  ==================================================================
+0.772 us                  The core leaves reset (two core edges); the clock monitor, which
+                          starts with the lane reset asserted, releases it after 16 good
+                          four-cycle windows; the restarted rx toggle reaches it through its
+                          synchronizer in time for the third window, so the release comes by
+                          the end of window 18 (72 core cycles); the rx side leaves reset on
+                          the second ``rx_clk`` edge after that (32 ns)
+32 ns                     The front end fills its two-word window (two ``rx_clk`` cycles)
+16 ns + (L + 11) x 8 ns   The rest of a gap too short to align in (one idle word), then a
+                          whole frame that passes unaligned or started before the rx side
+                          left reset: ``/S/``, six preamble bytes, the SFD, ``L`` bytes,
+                          ``/T/`` and up to two ``/R/``
+32 ns                     Two idle words, each with its comma at the new offset (lane front
+                          end)
+64 ns                     ``/S/``, preamble and SFD of the next frame (eight characters)
+0.12 us                   SFD mark to the FRAMES count: one ``rx_clk`` cycle into the FIFO,
+                          the pointer synchronizer, the read register and the parser's three
+                          stages
+1 us                      The status snapshot to the register file (``rst_n`` above)
+========================  ==================================================================
+
+The sum is 2.036 us + (L + 11) x 8 ns: 14.3 us for the longest tagged frame of 1522 bytes,
+and 4.524 us for the 300-byte frames that are the longest of the testbench's traffic mix.
+A lane whose offset needs no change aligns without the two idle words, and counts sooner.
+
 Clock loss and restart
 ~~~~~~~~~~~~~~~~~~~~~~
 
