@@ -85,6 +85,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   handoff    GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, both modes, every corner
 .PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin \
+	bench-seeds bench-cases \
 	versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -309,6 +310,18 @@ signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 # No control output unknown after reset, in a four-state simulation of the RTL
 four-state:
 	BUILD_DIR=$(BUILD)/four_state tests/four_state/run
+
+# Every bench run at seeds 1 to 100 on the RTL, eight runs side by side, one thread each, with a pass and
+# fail table (build/bench_seeds/summary.txt and table.csv); not part of CI. SEEDS_FIRST and SEEDS_LAST
+# choose the range.
+SEEDS_FIRST ?= 1
+SEEDS_LAST ?= 100
+bench-seeds:
+	scripts/bench_seeds --work $(BUILD)/bench_seeds --first $(SEEDS_FIRST) --last $(SEEDS_LAST) --jobs 8
+
+# The seeds that once failed, each as a named case (tests/cases/bench_seeds.txt); part of CI
+bench-cases:
+	scripts/bench_seeds --work $(BUILD)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize -O0
 
 # Smallest residence margin and worst read-to-pin time, over the bench's PTP and workload runs
 residence-margin:

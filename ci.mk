@@ -6,13 +6,17 @@
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout ci-own ci-equivalence
+.PHONY: ci ci-function ci-cases ci-flow ci-early ci-layout ci-own ci-equivalence
 
-ci: ci-function ci-flow ci-early ci-layout ci-own ci-equivalence
+ci: ci-function ci-cases ci-flow ci-early ci-layout ci-own ci-equivalence
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
+
+# Bench runs at the seeds that once failed (tests/cases/bench_seeds.txt)
+ci-cases:
+	scripts/bench_seeds --work $(CI)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize -O0
 
 ci-flow:
 	$(MAKE) route gds final-picture
