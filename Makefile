@@ -321,7 +321,7 @@ bench-seeds:
 
 # The seeds that once failed, each as a named case (tests/cases/bench_seeds.txt); part of CI
 bench-cases:
-	scripts/bench_seeds --work $(BUILD)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize -O0
+	scripts/bench_seeds --work $(BUILD)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize=-O0
 
 # Smallest residence margin and worst read-to-pin time, over the bench's PTP and workload runs
 residence-margin:

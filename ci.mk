@@ -16,7 +16,7 @@ ci-function:
 
 # Bench runs at the seeds that once failed (tests/cases/bench_seeds.txt)
 ci-cases:
-	scripts/bench_seeds --work $(CI)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize -O0
+	scripts/bench_seeds --work $(CI)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize=-O0
 
 ci-flow:
 	$(MAKE) route gds final-picture
