@@ -11,25 +11,28 @@ Commit   Run                         Stage      WNS ns      TNS ns    Hold ns   
 4475af5  first synthesis, 8 lanes    synthesis  +0.25 est.  0         n/a       n/a        n/a    1.280       first-synthesis.rst
 4475af5  first synthesis, 7 lanes    synthesis  +0.30 est.  0         n/a       n/a        n/a    1.121       first-synthesis.rst
 860a1be  first placement, 8 lanes    placed     -0.148      -0.292    n/a       n/a        n/a    1.579       first-synthesis.rst
-8e448d9  first route, 7 lanes        routed     +0.334      0         +0.127    n/a        0      1.565       route.rst
+8e448d9  first route, 7 lanes        routed     +0.334      0         +0.127    not kept   0      1.565       route.rst
 91cf7c5  after register reduction    synthesis  +0.13 est.  0         n/a       n/a        n/a    1.064       area.rst
 91cf7c5  route, four timing scenes   routed     +0.393      0         +0.065    1,294      0      1.452       route.rst
-91cf7c5  whole sign-off run          sign-off   +0.553      0         +0.096    n/a        0      1.380       signoff.rst
-cfcde13  route of the frozen RTL     routed     +0.847      0         +0.049    n/a        0      1.447       signoff.rst
-cfcde13  trial flow3                 routed     +0.607      0         +0.069    n/a        0      1.457       area.rst
-cfcde13  trial flow4a                routed     +0.162      0         +0.076    n/a        0      1.447       area.rst
-863eb63  trial flow4b, kept          routed     +0.341      0         +0.081    n/a        0      1.427       area.rst
-863eb63  whole sign-off full2        sign-off   +0.299      0         +0.083    n/a        0      1.354       signoff.rst
-32131a5  ECO on extracted wires      routed     +0.605      0         +0.081    n/a        0      1.427       signoff.rst
-81f539d  whole sign-off full3        sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
-94d2f7a  whole sign-off full4, PASS  sign-off   +0.808      0         +0.085    n/a        0      1.354       signoff.rst
+91cf7c5  whole sign-off run          sign-off   +0.553      0         +0.096    not kept   0      1.380       signoff.rst
+cfcde13  route of the frozen RTL     routed     +0.847      0         +0.049    not kept   0      1.447       signoff.rst
+cfcde13  trial flow3                 routed     +0.607      0         +0.069    not kept   0      1.457       area.rst
+cfcde13  trial flow4a                routed     +0.162      0         +0.076    not kept   0      1.447       area.rst
+863eb63  trial flow4b, kept          routed     +0.341      0         +0.081    not kept   0      1.427       area.rst
+863eb63  whole sign-off full2        sign-off   +0.299      0         +0.083    not kept   0      1.354       signoff.rst
+32131a5  ECO on extracted wires      routed     +0.605      0         +0.081    not kept   0      1.427       signoff.rst
+81f539d  whole sign-off full3        sign-off   +0.808      0         +0.085    not kept   0      1.354       signoff.rst
+94d2f7a  whole sign-off full4, PASS  sign-off   +0.808      0         +0.085    not kept   0      1.354       signoff.rst
 5ee6327  trunk trials e1 to e9       tree       n/a         n/a       n/a       n/a        n/a    n/a         clock_tree.rst
-5ee6327  trunk trial build/tree2     routed     +0.221      0         +0.075    n/a        0      1.424       clock_tree.rst
-1e220b2  whole sign-off rel2         sign-off   met         0         met       n/a        0      n/a         signoff.rst
-6eacb77  whole sign-off rel3         sign-off   +0.626      0         +0.092    n/a        0      1.358       signoff.rst
-8c9ff55  whole sign-off rel5, 1.0    sign-off   +0.552      0         +0.092    n/a        0      1.358       signoff.rst
+5ee6327  trunk trial build/tree2     routed     +0.221      0         +0.075    not kept   0      1.424       clock_tree.rst
+1e220b2  whole sign-off rel2         sign-off   met         0         met       not kept   0      n/a         signoff.rst
+6eacb77  whole sign-off rel3         sign-off   +0.626      0         +0.092    2,310      0      1.358       signoff.rst
+8c9ff55  whole sign-off rel5, 1.0    sign-off   +0.552      0         +0.092    2,310      0      1.358       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
-The overflow column counts tracks over the global router's adjusted capacity; every such edge
-still had free physical tracks, and detailed routing finished without markers. Cell area is the
+The overflow column counts tracks over the global router's adjusted capacity in the route
+stage's first global route (line GRT-9010 of its log; rel3 and rel5 read the same route stage's
+layout: 1,613 gcell edges over by 2,310 tracks); every such edge still had free physical tracks,
+and detailed routing finished without markers. "not kept" means that the run's log was not kept,
+so its figure was not recorded. Cell area is the
 flow's count (taps included) on routed rows and sign-off's count (no taps) on sign-off rows.
