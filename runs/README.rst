@@ -26,14 +26,16 @@ cfcde13  trial flow4a                routed     +0.162      0         +0.076    
 5ee6327  trunk trials e1 to e9       tree       n/a         n/a       n/a       n/a        n/a    n/a         clock_tree.rst
 5ee6327  trunk trial build/tree2     routed     +0.221      0         +0.075    not kept   0      1.424       clock_tree.rst
 1e220b2  whole sign-off rel2         sign-off   met         0         met       not kept   0      n/a         signoff.rst
-6eacb77  whole sign-off rel3         sign-off   +0.626      0         +0.092    2,310      0      1.358       signoff.rst
-8c9ff55  whole sign-off rel5, 1.0    sign-off   +0.552      0         +0.092    2,310      0      1.358       signoff.rst
+6eacb77  whole sign-off rel3         sign-off   +0.626      0         +0.092    2,709      0      1.358       signoff.rst
+8c9ff55  whole sign-off rel5, 1.0    sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
 42543a5  bench, seeds 1 to 100       bench      n/a         n/a       n/a       n/a        n/a    n/a         bench_seeds.rst
+c0e412e  whole sign-off rel11, 1.1   sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route
-stage's first global route (line GRT-9010 of its log; rel3 and rel5 read the same route stage's
-layout: 1,613 gcell edges over by 2,310 tracks); every such edge still had free physical tracks,
-and detailed routing finished without markers. "not kept" means that the run's log was not kept,
+stage's first global route (the first GRT-9010 line of its log). For rel3, rel5 and rel11 it is
+2,709 tracks on 1,936 gcell edges; the route stage's later global routes read 2,310 after repair
+and antenna diodes and 14 before the last detailed route, and rel11's ECO read 6. Every such edge still
+had free physical tracks, and detailed routing finished without markers. "not kept" means that the run's log was not kept,
 so its figure was not recorded. Cell area is the
 flow's count (taps included) on routed rows and sign-off's count (no taps) on sign-off rows.

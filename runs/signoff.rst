@@ -235,3 +235,31 @@ router and DRC violations          0, 0
 =================================  ==============================================
 
 The surviving drawn mutants are 1, 21 and 28, as described above; mutant 6 is now caught.
+
+Release 1.1: one run from an empty build folder
+-----------------------------------------------
+
+``rel11``: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit c0e412e, with
+an empty build folder and only HOME, PATH and the kit's and flow's paths in the environment, built every stage from synthesis to the hand-off
+views and ran sign-off and the project's checks beside it, in 57 minutes. Since release 1.0 only
+the bench, the specification's text, the project's checks and the records had changed
+(runs/bench_seeds.rst).
+
+* ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+  The figures equal those recorded at ``rel5`` to the last digit, so ``--record`` left
+  ``runs/signoff.csv`` unchanged, and the clock report is the same line for line.
+* Project checks: floorplan and scan 14 of 14 (utilization 54.8%), scan flush of 16 chains of
+  1,623 to 1,624 flops, clock report PASS, restart phase 60 ns (limit 80), four-state reset
+  PASS, residence margin 14 cycles over 2,097 fields and read-to-pin 32 cycles (limit 44), now
+  from sign-off's seed and equal to sign-off's bench figure.
+* Afterwards in the same checkout: ``make handoff-check`` PASS (every setup and hold figure
+  within 5.2 ps, SPEF capacitance within 0.01%), ``make equivalence`` EQUIVALENT for the
+  synthesized, placed and final netlists, ``make bench-cases`` 11 of 11.
+* Synthesis 91,453 cells (1.067 mm2); final cells 1.432 mm2 with taps; the route stage's first
+  global route 2,709 tracks over adjusted capacity on 1,936 gcell edges, all with free tracks;
+  routing and DRC clean.
+
+The mutants (27 of 30, 16 of 20 in control logic) and their survivors are those of release 1.0;
+``signoff run --only design,bench,coverage,mutants`` on the new bench (run ``fn12``) gave the
+same survivors before the release run.
+
