@@ -131,6 +131,10 @@ At most                   Part
 The sum is 2.036 us + (L + 11) x 8 ns: 14.3 us for the longest tagged frame of 1522 bytes,
 and 4.524 us for the 300-byte frames that are the longest of the testbench's traffic mix.
 A lane whose offset needs no change aligns without the two idle words, and counts sooner.
+Until it aligns, a lane reads the line at its old offset, and a ``/S/`` followed by 0xD5 in
+that misread stream starts a frame like any other, so FRAMES may count such a false start
+before the first real frame (the lane front end has no synchronization state that would hold
+the stream back).
 
 Clock loss and restart
 ~~~~~~~~~~~~~~~~~~~~~~
