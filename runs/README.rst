@@ -29,7 +29,8 @@ cfcde13  trial flow4a                routed     +0.162      0         +0.076    
 6eacb77  whole sign-off rel3         sign-off   +0.626      0         +0.092    2,709      0      1.358       signoff.rst
 8c9ff55  whole sign-off rel5, 1.0    sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
 42543a5  bench, seeds 1 to 100       bench      n/a         n/a       n/a       n/a        n/a    n/a         bench_seeds.rst
-c0e412e  whole sign-off rel11, 1.1   sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
+c0e412e  whole sign-off rel11        sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
+b1c3620  bench, seeds 1 to 100       bench      n/a         n/a       n/a       n/a        n/a    n/a         bench_seeds.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route

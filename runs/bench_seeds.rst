@@ -111,3 +111,27 @@ Figures over the 100 seeds: the workload's worst read-to-pin time was 32 cycles 
 33 at 47 (limit 44); the LATENCY registers read at most 40 cycles (ptp_bursts, 85 lane readings
 of 40); the lowest lane's rate was 1.25006 Gbaud at every seed. ``make bench-cases`` repeats the
 eleven failing seeds of 0ca449c; all pass.
+
+core_reset with the longest frame: commit b1c3620
+--------------------------------------------------
+
+The bound for the first count was simulated only for the mix's 300-byte frames. core_reset now
+queues a 1522-byte frame (12.3 us on the line) on lane 0 after the frame in flight, so that
+``rst_n`` and the rx side's release fall inside it, checks that they did, and reads FRAMES at the
+bound for L = 1522, 14.3 us. At seed 1 the count came between 7 and 9 us after ``rst_n``:
+``+frames_window_ns=4524`` (the 300-byte bound) and 7000 read FRAMES 0 and fail.
+
+The first sweep of this run (seeds 1 to 100 of core_reset, -O0 build) failed at seed 38: the check
+then held FRAMES to the frames sent since ``rst_n`` (7), and it read 8. The trace of lane 0:
+``rst_n`` rose at 25.766 us, the rx side left reset at 26.483 us inside the long frame, and
+FRAMES counted 1 at 26.775 us with no SFD mark from the front end, long before the lane aligned
+(32.771 us): the parser had found a ``/S/`` and 0xD5 in the stream read at the old offset. The
+parser treats every stream alike, as the specification says, so the check was wrong; the
+specification now states that a false start can count before a lane aligns (First frame counted
+after a core reset), and the check compares FRAMES with its value just before ``rst_n`` (11 to 16
+there over seeds 1 to 100, at most 8 after; one extra count, at seed 38). Seed 38 is a named
+case.
+
+``make bench-seeds`` at commit b1c3620: 1,200 of 1,200 runs passed, every run 100 of 100. The
+workload's read-to-pin time (32 at 53 seeds, 33 at 47), the LATENCY registers (at most 40) and the
+lane rate (1.25006 Gbaud) are as above.
