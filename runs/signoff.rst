@@ -239,6 +239,9 @@ The surviving drawn mutants are 1, 21 and 28, as described above; mutant 6 is no
 Release 1.1: one run from an empty build folder
 -----------------------------------------------
 
+``rel11`` was the first such run; the bench changed after it (core_reset's 1522-byte frame,
+runs/bench_seeds.rst), so the release run was made again as ``rel12`` (below).
+
 ``rel11``: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit c0e412e, with
 an empty build folder and only HOME, PATH and the kit's and flow's paths in the environment, built every stage from synthesis to the hand-off
 views and ran sign-off and the project's checks beside it, in 57 minutes. Since release 1.0 only
@@ -262,4 +265,18 @@ the bench, the specification's text, the project's checks and the records had ch
 The mutants (27 of 30, 16 of 20 in control logic) and their survivors are those of release 1.0;
 ``signoff run --only design,bench,coverage,mutants`` on the new bench (run ``fn12``) gave the
 same survivors before the release run.
+
+``rel12``, the release: the same command in a clean checkout of commit 86c6c98, with an empty
+build folder and the same environment, in 54 minutes.
+
+* ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+  Every figure of the report equals ``rel11``'s (and so ``rel5``'s) but the bench's simulation
+  time, ``runs/signoff.csv`` is unchanged, and the clock report is the same line for line. The
+  final DEF and netlist are byte for byte those of ``rel11``.
+* Mutants 27 of 30 and 16 of 20 in control logic, with the same survivors (1, 21, 28); coverage
+  lines 99.4%, branches 99.3%; gate-level bench on the synthesized and final netlists PASS.
+* Project checks as in ``rel11``: floorplan and scan 14 of 14, scan flush 16 of 16 chains, clock
+  report PASS, restart phase 60 ns, four-state PASS, residence margin 14 cycles over 2,097 fields,
+  read-to-pin 32 cycles. Afterwards in the same checkout: ``make handoff-check`` PASS (within 5.2
+  ps), ``make equivalence`` EQUIVALENT (synthesized, placed, final), ``make bench-cases`` 12 of 12.
 
