@@ -33,6 +33,7 @@ RC_RULES_MAX := $(RC_RULES).max.calibre
 RC_RULES_NOM := $(RC_RULES).nom.calibre
 RC_RULES_MIN := $(RC_RULES).min.calibre
 SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
@@ -82,10 +83,10 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   route      global route, antennas, repair, detailed route, electrical repair, fill
 #   eco        rounds of electrical repair on extracted wires until none is over a limit; final DEF and netlist
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
-#   handoff    GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner
-#   clocks     insertion delay and skew of every clock, both modes, every corner
+#   handoff    GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF for each corner
+#   clocks     insertion delay and skew of every clock, every mode, every corner
 .PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin \
-	bench-seeds bench-cases \
+	bench-seeds bench-cases capture-crossings \
 	versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -206,7 +207,7 @@ $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 include tools/handoff.mk
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 LIB_ss_100C_1v60 := $(CELL_LIB_SLOW)
 LIB_tt_025C_1v80 := $(CELL_LIB_TYPICAL)
 LIB_ff_n40C_1v95 := $(CELL_LIB_FAST)
@@ -215,8 +216,9 @@ RULES_tt_025C_1v80 := $(RC_RULES_NOM)
 RULES_ff_n40C_1v95 := $(RC_RULES_MIN)
 SDC_func := $(FUNC_SDC)
 SDC_shift := $(SHIFT_SDC)
+SDC_capture := $(CAPTURE_SDC)
 HANDOFF_SPEF_SLOW := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
-HANDOFF_SDC_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_SPEF_SLOW)
+HANDOFF_SDC_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF_SPEF_SLOW)
 HANDOFF_VIEWS := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v \
 	$(HANDOFF_CORNERS:%=$(TOP)_%.spef) $(HANDOFF_CORNERS:%=$(TOP)_%.lib) $(HANDOFF_MODES:%=$(TOP)_%.sdc)
 
@@ -300,6 +302,8 @@ signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
 	scripts/own_pending clocks -- scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/clocks --threads $(THREADS) || failed="$$failed clock_report"; \
+	mkdir -p $(BUILD)/capture; scripts/capture_crossings --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
+		--work $(BUILD)/capture --threads $(THREADS) > $(BUILD)/capture/crossings.txt || failed="$$failed capture_crossings"; \
 	BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \
 	BUILD_DIR=$(BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
 	BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run || failed="$$failed residence_margin"; \
@@ -322,6 +326,14 @@ bench-seeds:
 # The seeds that once failed, each as a named case (tests/cases/bench_seeds.txt); part of CI
 bench-cases:
 	scripts/bench_seeds --work $(BUILD)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize=-O0
+
+# Hold of every path between functional domains in scan capture, with the scan_clk skew across it, at
+# every corner on the hand-off SPEF (build/capture/crossings.txt)
+capture-crossings: $(HANDOFF)/$(TOP).gds scripts/capture_crossings
+	@mkdir -p $(BUILD)/capture
+	scripts/capture_crossings --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/capture \
+		--threads $(THREADS) > $(BUILD)/capture/crossings.txt || { cat $(BUILD)/capture/crossings.txt; exit 1; }
+	@cat $(BUILD)/capture/crossings.txt
 
 # Smallest residence margin and worst read-to-pin time, over the bench's PTP and workload runs
 residence-margin:

@@ -15,6 +15,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Capture is the project's own mode, held to shift's clock and port figures
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Own simulation models: the kit's print every access, which floods long runs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -62,6 +79,13 @@ reason = "AHB-Lite: only htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or
 scheme = "synchroniser"
 from = ["g_lane[*].u_frontend.fifo_write_gray", "g_lane[*].u_frontend.rx_toggle", "g_lane[*].u_frontend.sfd_toggle", "g_lane[*].u_ingress.fifo_read_gray", "u_regs.settings_ack_q", "u_regs.settings_req_q", "u_regs.status_ack_q", "u_regs.status_req_q"]
 reason = "Gray-coded FIFO pointers, the clock monitor's toggle, the SFD toggle and the settings and status handshake toggles, each through a two-register synchronizer"
+
+# Capture bypasses the reset synchronizers, and the tester holds rst_n still around the capture pulse
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in scan capture rst_n drives every asynchronous reset directly; it is steady while scan_clk pulses, and recovery and removal against scan_clk are timed"
 
 [[crossing]]
 scheme = "reset"
