@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had the requirements and the plan
 and nothing else. Each finding below came with a failing case, was accepted, and changed the
 plan. Findings R1 to R16 come from the first review, C1 to C6 from a second reading of the
-plan. The last column names the test or run that covers the case.
+plan. R17 came from a review of release 1.1 and changed sign-off, not the plan. The last column
+names the test or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,15 @@ plan. The last column names the test or run that covers the case.
      - The front end sends an early bit with each SFD, and the ingress time is reduced by one
        rx period when it is set.
      - bench run ``odd_offsets`` (every offset, odd frames)
+   * - R17
+     - The capture pulse of test mode (``scan_mode`` 1, ``scan_en`` 0) was timed by no SDC.
+       Every crossing between functional domains is a path inside ``scan_clk`` there, func cuts
+       hold between the functional clocks, and shift holds ``scan_en`` at 1. A synchronizer's
+       first stage on a ``scan_clk`` branch 0.3 ns later than its launching register could take
+       the next state at ff, and a good die would fail its pattern.
+     - high
+     - Capture is a third sign-off mode at every corner (``constraints/capture.sdc``). On release
+       1.1's layout it met hold with no change, +0.092 ns at ff, because the scan flops' Liberty
+       puts no ``SCE`` condition on the ``D`` checks, so shift timing and the flow's hold repair
+       already covered these paths. No ECO was needed.
+     - sign-off mode ``capture`` (runs ``cap1`` and ``rel13``); ``make capture-crossings``

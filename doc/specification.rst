@@ -48,11 +48,13 @@ Clock             Port          Period      Domain
 The rx period is 62.5 MHz plus 100 ppm. All functional clocks are asynchronous to each
 other. ``rx_clk`` stops on loss of lock and restarts without notice.
 
-There are two modes. In ``func`` the inputs ``scan_mode`` and ``scan_en`` are 0. In
-``shift`` both are 1, each clock root's ``clock_mux`` selects ``scan_clk``, every reset
+There are two operating modes. In ``func`` the inputs ``scan_mode`` and ``scan_en`` are 0.
+In ``shift`` both are 1, each clock root's ``clock_mux`` selects ``scan_clk``, every reset
 synchronizer is bypassed so ``rst_n`` drives every asynchronous reset, the SRAM chip
 selects are held inactive, and every register is part of one of 16 scan chains. Clock
-gates are ``sky130_fd_sc_hd__sdlclkp`` with their test enable on ``scan_en``.
+gates are ``sky130_fd_sc_hd__sdlclkp`` with their test enable on ``scan_en``. The capture
+pulse between two shifts has ``scan_mode`` at 1 and ``scan_en`` at 0, so every register
+takes its functional input on ``scan_clk``. It is timed as a third mode, ``capture``.
 
 Every crossing between functional clocks is a two-register synchronizer, a Gray-coded
 FIFO pointer, or data held stable while a synchronized toggle says that it is valid. The

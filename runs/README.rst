@@ -32,11 +32,13 @@ cfcde13  trial flow4a                routed     +0.162      0         +0.076    
 c0e412e  whole sign-off rel11        sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
 b1c3620  bench, seeds 1 to 100       bench      n/a         n/a       n/a       n/a        n/a    n/a         bench_seeds.rst
 86c6c98  whole sign-off rel12, 1.1   sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
+329c8bd  capture timing cap1         sign-off   +0.552      0         +0.092    n/a        n/a    n/a         capture.rst
+91085d7  whole sign-off rel13, 1.2   sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route
-stage's first global route (the first GRT-9010 line of its log). For rel3, rel5, rel11 and rel12
-it is 2,709 tracks on 1,936 gcell edges; the route stage's later global routes read 2,310 after
+stage's first global route (the first GRT-9010 line of its log). For rel3, rel5, rel11, rel12 and
+rel13 it is 2,709 tracks on 1,936 gcell edges; the route stage's later global routes read 2,310 after
 repair and antenna diodes and 14 before the last detailed route, and rel11's ECO read 6. Every
 such edge still had free physical tracks, and detailed routing finished without markers. "not
 kept" means that the run's log was not kept, so its figure was not recorded. Cell area is the

@@ -6,12 +6,12 @@ oboe_gmp,core_area_um2,6.9389e+06
 oboe_gmp,die_area_um2,6.9984e+06
 oboe_gmp,die_aspect,1.5
 oboe_gmp,excepted_endpoints,2568
-oboe_gmp,exceptions,10
+oboe_gmp,exceptions,12
 oboe_gmp,hold_slack_ns,0.091896
 oboe_gmp,max_delays_ns,10
 oboe_gmp,period_ns,10
 oboe_gmp,power_mw,290.68
 oboe_gmp,setup_slack_ns,0.551687
 oboe_gmp,synth_cells,91453
-oboe_gmp,timed_endpoints,109750
+oboe_gmp,timed_endpoints,177593
 oboe_gmp,wire_length_um,6.32822e+06

@@ -280,3 +280,31 @@ build folder and the same environment, in 54 minutes.
   read-to-pin 32 cycles. Afterwards in the same checkout: ``make handoff-check`` PASS (within 5.2
   ps), ``make equivalence`` EQUIVALENT (synthesized, placed, final), ``make bench-cases`` 12 of 12.
 
+
+Release 1.2: the capture mode
+-----------------------------
+
+Capture (``scan_mode`` 1, ``scan_en`` 0) joined the sign-off configuration as a third mode, with
+``constraints/capture.sdc`` and its own ``scan_clk`` and port entries, no easier than shift's.
+Run ``cap1`` timed it on release 1.1's layout and found no miss (runs/capture.rst), so no ECO
+was made and the layout is release 1.1's.
+
+``rel13``, the release: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+91085d7, with an empty build folder and only HOME, PATH and the kit's and flow's paths in the
+environment, in 61 minutes.
+
+* ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+  The slack check has 72 items (setup, hold, recovery, removal, pulse width, minimum period and
+  output checks in three modes at three corners), all passed. Capture: setup +15.290 ns (ss),
+  +16.933 (tt), +17.538 (ff); hold +0.349, +0.193, +0.092 ns, equal to shift's. Crossings 12 of
+  12, with ``rst_n`` listed for capture as scheme ``other``.
+* Every func and shift figure equals release 1.1's. ``--record`` changed two figures in
+  ``runs/signoff.csv``: the timed endpoints (109,750 to 177,593) and the exceptions (10 to 12),
+  since the third mode adds its endpoints and its two case analyses.
+* The final DEF and netlist are byte for byte those of ``rel12``.
+* Mutants 27 of 30 and 16 of 20 in control logic, survivors 1, 21 and 28 as before; coverage
+  lines 99.4%, branches 99.3%.
+* Project checks: floorplan and scan 14 of 14, scan flush 16 of 16 chains, clock report PASS
+  (now with capture, whose ``scan_clk`` figures equal shift's), restart phase 60 ns, four-state
+  PASS, residence margin 14 cycles over 2,097 fields, read-to-pin 32 cycles, and the capture
+  crossing table PASS with no miss at any corner and ``scan_en`` settling within 14.124 ns at ss.
