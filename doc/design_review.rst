@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had the requirements and the plan
 and nothing else. Each finding below came with a failing case, was accepted, and changed the
 plan. Findings R1 to R16 come from the first review, C1 to C6 from a second reading of the
-plan. R17 came from a review of release 1.1 and changed sign-off, not the plan. The last column
-names the test or run that covers the case.
+plan. R17 came from a review of release 1.1 and changed sign-off, not the plan. R18 to R22 came
+from a review of release 1.2 and its plan for code-group synchronization, which release 1.3 adds
+by a functional ECO. The last column names the test or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,49 @@ names the test or run that covers the case.
        puts no ``SCE`` condition on the ``D`` checks, so shift timing and the flow's hold repair
        already covered these paths. No ECO was needed.
      - sign-off mode ``capture`` (runs ``cap1`` and ``rel13``); ``make capture-crossings``
+   * - R18
+     - A lane left reset at offset 0 and passed its line to the parser before it was
+       synchronized. Until two commas moved the offset, a ``/S/`` followed by 0xD5 in the misread
+       words started a frame: FRAMES counted it, its timestamp was filed, and GFP-T carried the
+       misread characters (``core_reset`` at seed 38 of the bench sweep). A bit slip inside a
+       frame did the same for the rest of the frame.
+     - high
+     - A synchronization state for each lane after IEEE 802.3 clause 36 (specification, Code-group
+       synchronization). While a lane is not synchronized its parser starts no frame and writes
+       nothing, and its mapping side is held as in a lane reset. Added to release 1.2's layout by
+       a functional ECO (release 1.3).
+     - bench runs ``core_reset`` and ``restart`` (misaligned ``/S/`` and 0xD5 before the first
+       comma), ``odd_offsets`` and ``line_errors``
+   * - R19
+     - A lane that lost synchronization while mapping kept CSF clear and drained its buffer: at the
+       set point, a slip at the end of a gap and a 1522-byte frame without a comma would empty it
+       in about 3.6 us and hold Cm at its clamp for about 22 frames.
+     - high
+     - A loss clears the lane's mapping side as a lane reset does, so CSF is set at once, GFP idle
+       frames go out at the nominal Cm, and mapping starts again from the set point after
+       synchronization.
+     - bench run with a bit slip inside a frame (CSF and Cm of that lane, the other lanes exact)
+   * - R20
+     - The plan's first-frame sum dropped its frame term once alignment became synchronization,
+       and did not check that acquisition fits the shortest gap.
+     - medium
+     - The sum keeps the frame term, since commas come only in gaps, and its alignment words
+       become five idle words, two to move the offset and three to synchronize, which the
+       minimum gap of IEEE 802.3 holds. Shorter gaps take two gaps, which the specification
+       states.
+     - bench run ``core_reset`` (1522-byte frame across ``rst_n``, FRAMES read at 14.4 us)
+   * - R21
+     - A plan that lost synchronization only when the offset moved left the rest of a slipped frame
+       unguarded, since the offset can only move on the commas of the next gap.
+     - high
+     - Invalid code groups, counted with the running disparity as clause 36 counts them, lose
+       synchronization too, and so does an offset move.
+     - bench run with a bit slip inside a frame
+   * - R22
+     - The plan compared the ECO's bench figures with release 1.2's values, but dropping the
+       misread words moves each lane's stream by a few words, so such a comparison fails on a
+       correct design.
+     - low
+     - Bench figures are held to their own limits (read to pin at most 44 cycles, the lane rate)
+       and not to release 1.2's values.
+     - bench, residence margin check and ``make bench-seeds`` on the patched copy

@@ -75,7 +75,8 @@ Offset   Name            Type  Reset       Contents
                                            subtracted from the ingress timestamp
 0x08     MAP_STATUS      RO    0           [13:0] Cm last sent, [25:16] buffer fill in
                                            words, [28] mapping, [29] lane reset, [30] CSF
-0x0C     FRAMES          RO    0           frames received (started with an SFD), wraps
+0x0C     FRAMES          RO    0           frames received (started with an SFD) while the
+                                           lane was synchronized, wraps
 0x10     EVENTS          RO    0           [15:0] event messages corrected,
                                            [31:16] frames with a bad FCS; each wraps
 0x14     ERRORS          RO    0           [15:0] code errors, [23:16] restarts (lane resets
@@ -84,6 +85,11 @@ Offset   Name            Type  Reset       Contents
 =======  ==============  ====  ==========  ==================================================
 
 Registers of a lane above LANES-1 read zero. RO counters are cleared by ``rst_n`` only.
+
+A lane that has its clock but no code-group synchronization (Oboe-GMP specification, Code-group
+synchronization) shows lane reset 0, mapping 0 and CSF 1, and its FRAMES, event and bad-FCS
+counts stand still, while its code errors still count. Release 1.3 has no register of its own
+for the synchronization state.
 
 Settings and status crossing
 ----------------------------
@@ -125,6 +131,11 @@ Mapping buffer full                       Cannot happen in operation (Cm follows
                                           dropped and the lane's fill stays at 511.
 Mapping buffer empty                      The lane sends GFP idle frames until 32 words are
                                           held at a frame boundary.
+Loss of code-group synchronization        The lane stops mapping at once: its buffer is
+while the lane maps                       dropped, CSF is set and GFP idle frames go out at
+                                          the nominal Cm until it has synchronized and
+                                          refilled to the set point. The other lanes are
+                                          untouched.
 A third SFD before two earlier ones have  Its timestamp is dropped, and a frame with that SFD
 popped their timestamps (line errors)     leaves uncorrected. Every character still leaves
                                           in place, and frames after a six-word gap are

@@ -103,9 +103,10 @@ First frame counted after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` clears every lane's FRAMES count, and the lanes miss the frames that arrive while
-they leave reset and align. A lane's FRAMES register reads the first frame after ``rst_n``
-rises no later than the sum below, where ``L`` is the longest frame on the line in bytes,
-from the destination address to the FCS.
+they leave reset, align and synchronize. A lane's FRAMES register reads the first frame after
+``rst_n`` rises no later than the sum below, where ``L`` is the longest frame on the line in
+bytes, from the destination address to the FCS, and every gap holds at least five ``/I/`` words
+(the 12 characters of IEEE 802.3's minimum inter-packet gap after ``/T/`` and ``/R/``).
 
 ========================  ==================================================================
 At most                   Part
@@ -117,12 +118,13 @@ At most                   Part
                           the end of window 18 (72 core cycles); the rx side leaves reset on
                           the second ``rx_clk`` edge after that (32 ns)
 32 ns                     The front end fills its two-word window (two ``rx_clk`` cycles)
-16 ns + (L + 11) x 8 ns   The rest of a gap too short to align in (one idle word), then a
-                          whole frame that passes unaligned or started before the rx side
-                          left reset: ``/S/``, six preamble bytes, the SFD, ``L`` bytes,
-                          ``/T/`` and up to two ``/R/``
-32 ns                     Two idle words, each with its comma at the new offset (lane front
-                          end)
+64 ns + (L + 11) x 8 ns   The rest of a gap too short to align and synchronize in (four idle
+                          words), then a whole frame that passes unaligned or not yet
+                          synchronized, or started before the rx side left reset: ``/S/``,
+                          six preamble bytes, the SFD, ``L`` bytes, ``/T/`` and up to two
+                          ``/R/``. Commas come only in gaps, so this frame term stays.
+80 ns                     Five idle words: two with their comma at the new offset (lane
+                          front end), then three to synchronize (code-group synchronization)
 64 ns                     ``/S/``, preamble and SFD of the next frame (eight characters)
 0.12 us                   SFD mark to the FRAMES count: one ``rx_clk`` cycle into the FIFO,
                           the pointer synchronizer, the read register and the parser's three
@@ -130,13 +132,14 @@ At most                   Part
 1 us                      The status snapshot to the register file (``rst_n`` above)
 ========================  ==================================================================
 
-The sum is 2.036 us + (L + 11) x 8 ns: 14.3 us for the longest tagged frame of 1522 bytes,
-and 4.524 us for the 300-byte frames that are the longest of the testbench's traffic mix.
-A lane whose offset needs no change aligns without the two idle words, and counts sooner.
-Until it aligns, a lane reads the line at its old offset, and a ``/S/`` followed by 0xD5 in
-that misread stream starts a frame like any other, so FRAMES may count such a false start
-before the first real frame (the lane front end has no synchronization state that would hold
-the stream back).
+The sum is 2.132 us + (L + 11) x 8 ns: 14.4 us (14.396) for the longest tagged frame of 1522
+bytes, and 4.620 us for the 300-byte frames that are the longest of the testbench's traffic mix.
+A lane whose offset needs no change synchronizes without the two moving words, and counts
+sooner. With gaps shorter than five ``/I/`` words the move and the acquisition can take two gaps,
+which adds one more frame term. Until it synchronizes, a lane starts no frame, so a ``/S/``
+followed by 0xD5 in the stream that it misreads at its old offset is no longer counted (release
+1.2, which had no synchronization state, could count such a false start before the first real
+frame).
 
 Clock loss and restart
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -163,12 +166,18 @@ the GMP overhead (Cm, JC, PSI, CSF) and the ODU0 framing.
 The monitor counts windows of four core cycles. It releases the lane reset after 16
 consecutive windows that each saw a change of the synchronized toggle (64 cycles). The rx
 side leaves reset on the second ``rx_clk`` edge after that, and the core side at once. The
-lane then re-aligns, refills its mapping buffer to the set point and starts mapping.
+lane then re-aligns, synchronizes (code-group synchronization below), refills its mapping
+buffer to the set point and starts mapping.
 
 While the lane is in reset and until it maps again, its OPU0 carries the replacement
 signal: GFP idle frames at the nominal Cm of 14407, with client signal fail (CSF) set in
 the PSI. The frame, FAS, MFAS, PM and JC bytes continue unbroken. Valid ODU0 returns within
-three ODU0 frames (295 us) of the first ``rx_clk`` edge, while the other lanes stay exact.
+three ODU0 frames (295 us) of the first ``rx_clk`` edge, while the other lanes stay exact. From
+that edge, the release and the rx side's reset (at most 0.772 us, as in the first-frame sum
+above), the window (32 ns), alignment and synchronization (at most 0.144 us + (L + 11) x 8 ns,
+12.4 us for 1522-byte frames) and the refill to the set point (256 words at one word per 16 ns,
+4.1 us) take at most 17.4 us, so the lane maps again inside the first ODU0 frame (98.3 us) after
+its clock returns, and a whole frame later its payload is mapped at its own Cm again.
 
 Lane front end
 --------------
@@ -188,11 +197,102 @@ next word. After reset ``k`` is 0. In 1000BASE-X commas sit on even code groups,
 puts every comma, and so every ``/S/``, in character 0.
 
 A character is marked as SFD when it is ``0x195`` and the character before it is
-``0x295``. The aligned word, its SFD mark and the two code groups form a 21-bit FIFO word.
+``0x295``. The aligned word (its two code groups), its SFD mark and a moved bit form a 22-bit
+FIFO word. The moved bit is set on the first word taken at a new offset, and only there.
 The FIFO has eight entries and Gray-coded pointers. At each SFD mark the front end also
 flips an SFD toggle and sets an early bit, which says that the SFD code group had fully
 arrived one raw word earlier (its last bit was in the previous raw word). Both are held
 until the next SFD, so the core samples the early bit when it sees the toggle change.
+
+Code-group synchronization
+--------------------------
+
+Each lane keeps a synchronization state in the spirit of the PCS synchronization process of
+IEEE 802.3 clause 36, on ``core_clk`` beside the parser's decoders (release 1.3; release 1.2 had
+none). It works on the decoded characters of each FIFO word, character 0 first, and on the
+word's moved bit. A code group is
+
+* a comma if it decodes as K28.1, K28.5 or K28.7 (0x13C, 0x1BC, 0x1FC),
+* invalid if it is a code error of the decoder, that is not in the code table at the current
+  running disparity,
+* bad (clause 36's cgbad) if it is invalid, or a comma in character 1,
+* good otherwise, and valid data if it is good and not a control character.
+
+Character 0 is the even code group of clause 36 and character 1 the odd one, since the front end
+puts every comma in character 0.
+
+The state is one of: loss of synchronization; comma seen ``n`` (``n`` = 1 to 3, waiting for one
+code group of valid data); acquiring ``n`` (``n`` = 1 or 2, after that code group); synchronized
+at level 1 to 4, with a count of good code groups from 0 to 3. For each code group in turn:
+
+=============================  ==================================================================
+State                          Next state
+=============================  ==================================================================
+loss                           comma seen 1 on a comma pattern in character 0, valid or not;
+                               otherwise loss
+comma seen ``n``               on valid data: acquiring ``n``, or synchronized at level 1 for
+                               ``n`` = 3; on anything else: loss
+acquiring ``n``                on a bad code group: loss; on a comma in character 0: comma seen
+                               ``n + 1``; otherwise unchanged
+synchronized, level ``m``      on a bad code group: level ``m + 1`` with the count at 0, or loss
+                               from level 4; on a good code group at level 1: unchanged; on a
+                               good code group at level 2 to 4: the count plus one, and at the
+                               fourth good code group in a row, level ``m - 1`` with the count
+                               at 0
+=============================  ==================================================================
+
+A word whose moved bit is set puts the state to loss before its first code group, so a word
+taken at a new offset starts a new acquisition. ``rst_n`` and the lane reset set the state to
+loss. The lane is synchronized after a word if the state after its character 1 is a
+synchronized one, and the parser takes a word into its frame following, and writes it to the
+mapping buffer, only if the lane is synchronized after it.
+
+The comma pattern is ``0011111`` or ``1100000`` in bits ``abcdeif``, as the front end finds it.
+As in clause 36, the first comma after a loss counts by its pattern alone, because the parser's
+running disparity may still be the one that it followed at the old offset. The comma's own
+imbalance then sets the running disparity right (a code error updates it like any other code
+group), so the valid data after it decodes. The state departs from clause 36 in two ways, each
+for a reason:
+
+* A comma only counts for acquisition in character 0, where the front end has put it; clause
+  36 accepts the first comma at any position and takes the even position from it. A comma
+  elsewhere makes the front end move the offset, which restarts the acquisition anyway.
+* A move of the offset is a loss. Clause 36 leaves comma alignment to the PMA and would see
+  the move only through the code errors that it causes.
+
+Acquisition needs three commas in character 0, each followed by a code group of valid data, with
+no bad code group in between. Valid code groups between them, such as a whole frame, keep the
+count, so an acquisition that a gap does not finish goes on in the next gap. Each ``/I/``
+(K28.5 then D5.6 or D16.2) gives one comma and its valid data, so three ``/I/`` words synchronize
+a lane whose offset is right. Example after an offset move, with gaps of three ``/I/`` words:
+the first two ``/I/`` words of a gap show their comma at a new offset, the offset moves, and the
+third, with its moved bit, gives comma seen 1 and acquiring 1. The frame that follows passes
+as valid data and is dropped. The next gap's first ``/I/`` word gives acquiring 2, and its second
+synchronizes the lane and is the first word written to the mapping buffer. With gaps of five ``/I/`` words or more (the 12 characters of IEEE 802.3's minimum
+inter-packet gap after ``/T/`` and ``/R/``), the move and the acquisition fit in one gap.
+
+Example of a loss in mid-frame: the line slips by a few bits inside a 1522-byte frame. The
+misread code groups are mostly code errors or fail the running disparity, and every bad one
+takes the state a level down; four bad code groups without four good ones in a row between
+them end synchronization, some tens of nanoseconds after the slip. The rest of the frame is
+dropped. In the next gap the front end finds the commas at the new offset and moves the offset
+(a loss again, if the state had not yet gone there), and the lane synchronizes as above.
+
+While a lane is not synchronized, its parser starts no frame, counts nothing in FRAMES or
+BAD_FCS, files no timestamp and writes nothing to the mapping buffer, and the lane's mapping
+side is held as in a lane reset: the parser's frame, field and filing state, the mapping
+buffer's pointers, the lane's timestamp filing and read state, the correction and transcoder
+stages, and the GMP engine's mapping state. So the lane's OPU0 carries GFP idle frames at the
+nominal Cm with CSF set, and mapping starts again once the buffer reaches its set point after
+synchronization. Words in the mapping buffer at a loss are dropped with it, so a loss while
+mapping never drains the buffer with CSF clear. Still running are the front end and FIFO, the
+FIFO read side and timestamp queue, the clock monitor, the decoders and running disparity,
+CODE_ERRORS, and the parser's timestamp pops: a marked word's queue entry is popped four words
+later and dropped, as for a frame without a start. The other lanes are untouched.
+
+The state has no register of its own. A lane that is not synchronized shows MAPPING 0 and CSF 1
+in LANE_STATUS and MAP_STATUS, FRAMES stands still, and CODE_ERRORS counts the code errors
+that caused a loss.
 
 Timestamps
 ----------
@@ -232,7 +332,8 @@ error it follows the same rule. Valid control characters are K28.0 to K28.7 (0x1
 0x5C, 0x7C, 0x9C, 0xBC, 0xDC, 0xFC), K23.7 (0xF7), K27.7 (0xFB), K29.7 (0xFD) and K30.7
 (0xFE).
 
-Every character, idle or not, is written to the lane's mapping buffer, two to a word. The
+Every character that arrives while the lane is synchronized (code-group synchronization
+above), idle or not, is written to the lane's mapping buffer, two to a word. The
 parser also follows frames:
 
 * A frame starts at ``/S/`` (K27.7). Its data starts after the first 0xD5 data byte within
@@ -540,7 +641,10 @@ characters and the data characters before the SFD, so ``q`` is at most 7. Betwee
 of the previous block and the SFD byte lie the rest of that block, at a GFP-T frame boundary the
 superblock's flags and CRC-16 and the next frame's eight header bytes, and the ``q`` bytes, at
 most 7 + 3 + 8 + 8 = 26 GFP bytes. While a lane maps, its buffer holds far more than 32 words
-at every frame boundary, so no idle frame comes between two GFP-T frames. The worst ``D`` is
+at every frame boundary, so no idle frame comes between two GFP-T frames. A loss of code-group
+synchronization does not break this: it clears the lane's mapping state and buffer as a lane
+reset does, so the lane stops mapping at once, and the idle frames that follow belong to the
+time without mapping, which starts again from an empty buffer and the set point. The worst ``D`` is
 
 =======================================================================  ======
 Part of ``D``                                                            Cycles
@@ -557,8 +661,8 @@ so LATENCY is at most 15 + 29 = 44 cycles, for an SFD in word 0 of the first blo
 superblock that a row start splits from the block before. An SFD in word 3 gives at most 16 + 16
 = 32. When the SFD is followed in its block by data only, as in any frame longer than its
 preamble, ``q`` is the SFD's place in the block and the worst is 40. The testbench and the
-residence margin check fail above 44. A lane that stops mapping (MAP_ENABLE cleared or a lane
-reset) keeps its look-ahead words until it maps again, and LATENCY then counts that wait too, up
+residence margin check fail above 44. A lane that stops mapping (MAP_ENABLE cleared, a lane reset
+or a loss of code-group synchronization) keeps its look-ahead words until it maps again, and LATENCY then counts that wait too, up
 to 255.
 
 Area, floorplan and clocks
