@@ -59,7 +59,7 @@ ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl fl
 ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/eco.tcl $(FUNC_SDC) \
 	$(SHIFT_SDC)
 GDS_INPUTS := $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEFS)
-HANDOFF_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_INPUTS := $(BUILD)/sync_layout/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_PICTURE_INPUTS := $(FINAL)/$(TOP).def flow/final_picture.tcl
 
 # Settings that reach a stage by the environment count as its inputs too
@@ -201,10 +201,17 @@ $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 	$(call stage,gds,$(GDS_RUN) flow/gds.py $(FINAL)/$(TOP).def $@ --tech $(LAYOUT_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS))
 
+# Functional ECO of release 1.3 on the routed database above
+include eco/sync.mk
+
 # Hand-off views: each corner's SPEF and Liberty in sessions of their own, so no corner's delays leak into
 # another's. The SPEF comes from the extraction that sign-off makes, which finds about 8% less wire
 # capacitance than the layout tool's own. The LEF and the netlist with supplies come with the typical corner.
 include tools/handoff.mk
+
+# The views are release 1.3's: the layout after the functional ECO
+HANDOFF_DB := $(BUILD)/sync_layout/$(TOP).odb
+HANDOFF_FINAL := $(SYNC_FINAL)
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift capture
@@ -218,7 +225,7 @@ SDC_func := $(FUNC_SDC)
 SDC_shift := $(SHIFT_SDC)
 SDC_capture := $(CAPTURE_SDC)
 HANDOFF_SPEF_SLOW := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
-HANDOFF_SDC_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF_SPEF_SLOW)
+HANDOFF_SDC_INPUTS := $(HANDOFF_DB) flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF_SPEF_SLOW)
 HANDOFF_VIEWS := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v \
 	$(HANDOFF_CORNERS:%=$(TOP)_%.spef) $(HANDOFF_CORNERS:%=$(TOP)_%.lib) $(HANDOFF_MODES:%=$(TOP)_%.sdc)
 
@@ -226,17 +233,17 @@ HANDOFF_VIEWS := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pow
 $(BUILD)/model.sdc: $(FUNC_SDC)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(BUILD)/handoff_spef.sum: $(FINAL)/$(TOP).def flow/handoff_spef.tcl $(SRAM_LEFS) tools/handoff.mk
+$(BUILD)/handoff_spef.sum: $(HANDOFF_FINAL)/$(TOP).def flow/handoff_spef.tcl $(SRAM_LEFS) tools/handoff.mk
 SETTINGS_handoff_spef := $(TECH_LEF) $(CELL_LEF) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN)
 
 $(HANDOFF)/$(TOP)_%.spef: $(BUILD)/handoff_spef.sum
 	@mkdir -p $(HANDOFF)
-	$(call stage,handoff_spef_$*,CORNER=$* CORNER_RULES=$(RULES_$*) FLOW_INPUT=$(FINAL)/$(TOP).def FLOW_OUTPUT=$@ \
+	$(call stage,handoff_spef_$*,CORNER=$* CORNER_RULES=$(RULES_$*) FLOW_INPUT=$(HANDOFF_FINAL)/$(TOP).def FLOW_OUTPUT=$@ \
 		$(HANDOFF_RUN) flow/handoff_spef.tcl)
 
 $(HANDOFF)/$(TOP)_%.lib: $(BUILD)/handoff.sum $(BUILD)/model.sdc $(HANDOFF)/$(TOP)_%.spef
 	$(call stage,handoff_$*,CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_SPEF=$(HANDOFF)/$(TOP)_$*.spef \
-		MODEL_SDC=$(BUILD)/model.sdc FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$(HANDOFF)/$(TOP) \
+		MODEL_SDC=$(BUILD)/model.sdc FLOW_INPUT=$(HANDOFF_DB) FLOW_OUTPUT=$(HANDOFF)/$(TOP) \
 		$(PNR_RUN) flow/handoff.tcl)
 
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_power.v: $(HANDOFF)/$(TOP)_tt_025C_1v80.lib
@@ -246,17 +253,17 @@ $(BUILD)/handoff_sdc.sum: $(HANDOFF_SDC_INPUTS) tools/tools.mk
 
 $(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/handoff_sdc.sum
 	$(call stage,handoff_sdc_$*,CORNER=ss_100C_1v60 MODE_SDC=$(SDC_$*) CORNER_SPEF=$(HANDOFF_SPEF_SLOW) \
-		FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_OUTPUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
+		FLOW_INPUT=$(HANDOFF_DB) FLOW_OUTPUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
 
 # The GDS comes last, so that its date stands for the whole set
 # The SPEF files are named here too, or make takes them for intermediate files and deletes them.
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/$(TOP)_%.sdc) \
 		$(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) \
-		$(FINAL)/$(TOP).gds scripts/handoff_manifest
+		$(HANDOFF_FINAL)/$(TOP).gds scripts/handoff_manifest
 	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
-	cp $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(HANDOFF)/
-	cp $(FINAL)/$(TOP).gds $@
-	scripts/handoff_manifest --folder $(HANDOFF) --layout $(BUILD)/eco/$(TOP).odb $(HANDOFF_VIEWS) > $(HANDOFF)/MANIFEST
+	cp $(HANDOFF_DB) $(HANDOFF_FINAL)/$(TOP).def $(HANDOFF_FINAL)/$(TOP).v $(HANDOFF)/
+	cp $(HANDOFF_FINAL)/$(TOP).gds $@
+	scripts/handoff_manifest --folder $(HANDOFF) --layout $(HANDOFF_DB) $(HANDOFF_VIEWS) > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
 # Read-back of the views in fresh timer sessions, against the newest sign-off run's slack figures, or
@@ -270,11 +277,12 @@ handoff-check: scripts/handoff_readback
 		--sram-lef $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) \
 		--sram-lib $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib) \
 		--cell-lib-slow $(CELL_LIB_SLOW) --cell-lib-fast $(CELL_LIB_FAST) $(HANDOFF_FIGURES:%=--figures %) \
-		--tolerance-ps $(HANDOFF_TOLERANCE_PS) --timer $(HANDOFF_TOOL) --jobs $(THREADS) --work $(BUILD)/handoff_check
+		--tolerance-ps $(HANDOFF_TOLERANCE_PS) --timer $(HANDOFF_TOOL) --jobs $(THREADS) --work $(BUILD)/handoff_check \
+		--signoff-dir $(SYNC_SIGNOFF)
 
 $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 	@mkdir -p $(@D)
-	scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(@D) --threads $(THREADS) \
+	scripts/clock_report --netlist $(HANDOFF_FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(@D) --threads $(THREADS) \
 		> $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -290,54 +298,63 @@ layout-picture: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
 	$(PICTURE_RUN) flow/layout_picture.py $< $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# Sign-off of the final layout. The run takes up to an hour and 30 GB, so it goes in the background while the
-# project's own checks run beside it. The target fails if any of them does. SIGNOFF_FLAGS=--record writes the
-# run's figures into runs/signoff.csv, after a change that moves them.
+# Sign-off of both layouts: release 1.2's under signoff/oboe_gmp.toml, and release 1.3's, the functional
+# ECO on it, under signoff/oboe_gmp_sync.toml. Each run takes up to an hour, so they go in the background
+# side by side while the project's own checks run on the ECO layout. The target fails if any of them does.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
-	@mkdir -p $(BUILD)/signoff $(BUILD)/clocks
-	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & pid=$$!; failed=; \
-	echo "signoff: $(BUILD)/signoff/signoff.log"; \
-	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def || failed="$$failed check_floorplan"; \
-	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
-	scripts/own_pending clocks -- scripts/clock_report --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
+SYNC_SIGNOFF := $(BUILD)/signoff_sync
+signoff: $(FINAL)/$(TOP).gds $(SYNC_FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	@mkdir -p $(BUILD)/signoff $(SYNC_SIGNOFF) $(BUILD)/clocks
+	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/$(TOP)_sync.toml $(SIGNOFF_FLAGS) --out $(SYNC_SIGNOFF)/$(TOP)-sync \
+		> $(SYNC_SIGNOFF)/signoff.log 2>&1 & eco=$$!; failed=; \
+	echo "signoff: $(BUILD)/signoff/signoff.log and $(SYNC_SIGNOFF)/signoff.log"; \
+	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def || failed="$$failed check_floorplan"; \
+	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt \
+		--work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
+	scripts/own_pending clocks -- scripts/clock_report --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/clocks --threads $(THREADS) || failed="$$failed clock_report"; \
-	mkdir -p $(BUILD)/capture; scripts/capture_crossings --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
+	mkdir -p $(BUILD)/capture; scripts/capture_crossings --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/capture --threads $(THREADS) > $(BUILD)/capture/crossings.txt || failed="$$failed capture_crossings"; \
-	BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \
-	BUILD_DIR=$(BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
-	BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run || failed="$$failed residence_margin"; \
-	wait $$pid || failed="$$failed signoff"; \
-	tail -3 $(BUILD)/signoff/signoff.log; \
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run \
+		|| failed="$$failed residence_margin"; \
+	wait $$release || failed="$$failed signoff"; \
+	wait $$eco || failed="$$failed signoff_sync"; \
+	tail -1 $(BUILD)/signoff/signoff.log; tail -1 $(SYNC_SIGNOFF)/signoff.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # No control output unknown after reset, in a four-state simulation of the RTL
-four-state:
-	BUILD_DIR=$(BUILD)/four_state tests/four_state/run
+four-state: $(SYNC_SRC)/design.json
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/four_state tests/four_state/run
 
-# Every bench run at seeds 1 to 100 on the RTL, eight runs side by side, one thread each, with a pass and
+# Every bench run at seeds 1 to 100 on the patched RTL of release 1.3, eight runs side by side, one thread each, with a pass and
 # fail table (build/bench_seeds/summary.txt and table.csv); not part of CI. SEEDS_FIRST and SEEDS_LAST
 # choose the range.
 SEEDS_FIRST ?= 1
 SEEDS_LAST ?= 100
-bench-seeds:
-	scripts/bench_seeds --work $(BUILD)/bench_seeds --first $(SEEDS_FIRST) --last $(SEEDS_LAST) --jobs 8
+bench-seeds: $(SYNC_SRC)/design.json
+	scripts/bench_seeds --design $(SYNC_SRC)/design.json --work $(BUILD)/bench_seeds --first $(SEEDS_FIRST) \
+		--last $(SEEDS_LAST) --jobs 8
 
 # The seeds that once failed, each as a named case (tests/cases/bench_seeds.txt); part of CI
-bench-cases:
-	scripts/bench_seeds --work $(BUILD)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize=-O0
+bench-cases: $(SYNC_SRC)/design.json
+	scripts/bench_seeds --design $(SYNC_SRC)/design.json --work $(BUILD)/bench_cases --cases tests/cases/bench_seeds.txt \
+		--jobs 4 --optimize=-O0
 
 # Hold of every path between functional domains in scan capture, with the scan_clk skew across it, at
 # every corner on the hand-off SPEF (build/capture/crossings.txt)
 capture-crossings: $(HANDOFF)/$(TOP).gds scripts/capture_crossings
 	@mkdir -p $(BUILD)/capture
-	scripts/capture_crossings --netlist $(FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/capture \
+	scripts/capture_crossings --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/capture \
 		--threads $(THREADS) > $(BUILD)/capture/crossings.txt || { cat $(BUILD)/capture/crossings.txt; exit 1; }
 	@cat $(BUILD)/capture/crossings.txt
 
 # Smallest residence margin and worst read-to-pin time, over the bench's PTP and workload runs
-residence-margin:
-	BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run
+residence-margin: $(SYNC_SRC)/design.json
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run
 
 include tools/eqcheck.mk
 include ci.mk

@@ -1,7 +1,12 @@
-# Landing checks, run by .ci/run as `make ci`: function and mutants, the flow at full size through
-# detailed routing, constraints and taps of the placed design, the layout checks that the router's
-# result must pass, equivalence, and the project's own checks. A miss passes only where
-# signoff/pending lists it.
+# Landing checks, run by .ci/run as `make ci`, on the shipped design: release 1.3, the functional ECO
+# (eco/sync.mk) on release 1.2's layout. Function and mutants on the patched copy, the flow at full size
+# through detailed routing and the ECO stage, constraints and taps of the placed design, the layout
+# checks that the router's result must pass, the ECO's frozen items and goals, equivalence, and the
+# project's own checks. A miss passes only where signoff/pending lists it.
+#
+# The critical path is the flow to the ECO's routed layout and then the layout checks, whose routing
+# check takes about 13 minutes. The GDS and the pictures are left to `make signoff`, since no check
+# here reads them, so the layout checks start as soon as the ECO is routed.
 
 CI := build/ci
 SIGNOFF_JOBS ?= 8
@@ -11,30 +16,32 @@ SIGNOFF_JOBS ?= 8
 ci: ci-function ci-cases ci-flow ci-early ci-layout ci-own ci-equivalence
 	@echo "ci: every check passed or is listed in signoff/pending"
 
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
+ci-function: $(SYNC_SRC)/design.json
+	signoff run signoff/$(TOP)_sync.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
 
-# Bench runs at the seeds that once failed (tests/cases/bench_seeds.txt)
-ci-cases:
-	scripts/bench_seeds --work $(CI)/bench_cases --cases tests/cases/bench_seeds.txt --jobs 4 --optimize=-O0
+# Bench runs at the seeds that once failed (tests/cases/bench_seeds.txt), on the patched copy
+ci-cases: $(SYNC_SRC)/design.json
+	scripts/bench_seeds --design $(SYNC_SRC)/design.json --work $(CI)/bench_cases --cases tests/cases/bench_seeds.txt \
+		--jobs 4 --optimize=-O0
 
 ci-flow:
-	$(MAKE) route gds final-picture
+	$(MAKE) route sync-layout
 
 ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(CI)/early
 
 ci-layout: ci-flow
-	signoff run signoff/$(TOP).toml --only sdc,constrained,exceptions,macros,grid,placement,routing,slack,electrical \
+	signoff run signoff/$(TOP)_sync.toml \
+		--only sdc,constrained,exceptions,macros,grid,placement,routing,slack,electrical,frozen,goals \
 		-j $(SIGNOFF_JOBS) --out $(CI)/layout
 
 ci-own: ci-flow
 	scripts/own_pending floorplan -- scripts/check_floorplan $(BUILD)/place/$(TOP).def
-	scripts/own_pending floorplan -- scripts/check_floorplan $(FINAL)/$(TOP).def
-	scripts/scan_flush --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/scan_chains.txt --work $(CI)/scan_flush
-	BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
-	BUILD_DIR=$(CI)/four_state tests/four_state/run
-	BUILD_DIR=$(CI)/residence_margin tests/residence_margin/run
+	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def
+	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt --work $(CI)/scan_flush
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/four_state tests/four_state/run
+	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/residence_margin tests/residence_margin/run
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence

@@ -1,0 +1,222 @@
+# Functional ECO on the routed release database: the netlist edits of scripts/eco_netlist, new cells
+# placed beside their logic with every existing cell locked, incremental routing, then hold and
+# electrical repair on new and touched nets only
+source flow/load_scenes.tcl
+source flow/metrics.tcl
+source flow/extraction.tcl
+set ::clock_tree_built 1
+read_modes
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+set ::output $::env(FLOW_OUTPUT)
+set ::fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set block [ord::get_db_block]
+
+proc write_views {output fillers} {
+    write_db $output.odb
+    write_def $output.def
+    write_verilog -remove_cells $fillers $output.v
+}
+set database [ord::get_db]
+
+# Existing cells, without the fill
+remove_fillers
+set existing {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+        lappend existing $inst
+    }
+}
+global_route -start_incremental
+
+# Edits
+set touched [dict create]
+proc eco_net {name} {
+    global block touched
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: net $name exists already"
+    }
+    odb::dbNet_create $block $name
+    dict set touched $name 1
+}
+proc eco_cell {name master x y} {
+    global block database
+    set cell [$database findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    if {$inst eq "NULL"} {
+        error "eco: cell $name exists already"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+proc eco_connect {name pin net_name} {
+    global block touched
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "eco: $name/$pin or net $net_name not found"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $name has no pin $pin"
+    }
+    set previous [$iterm getNet]
+    if {$previous ne "NULL"} {
+        dict set touched [$previous getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched $net_name 1
+}
+source $::env(ECO_EDITS)
+global_connect
+puts "eco: [dict size $touched] nets touched"
+
+# Old cells and the nets that the edits left alone are held, so that the placer and the repairs
+# work on new cells and touched nets only
+proc hold_old {state} {
+    global existing block touched
+    foreach inst $existing {
+        $inst setDoNotTouch $state
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && ![string match eco_* [$net getName]]} {
+            $net setDoNotTouch $state
+        }
+    }
+}
+proc place_new {} {
+    global existing
+    foreach inst $existing {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement -max_displacement {400 100}
+    foreach inst $existing {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+}
+
+# New cells go beside their logic; the rest stays where it is
+place_new
+
+# Timing of the new logic on placement wires, repaired before routing
+hold_old 1
+estimate_parasitics -placement
+repair_design_all -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.8
+repair_timing -hold -hold_margin 0.05
+place_new
+hold_old 0
+report_worst_slack -max
+report_worst_slack -min
+
+# The router keeps no wire of a net whose pins changed or moved
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match eco_* [$inst getName]]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+dict for {name -} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+# Detailed routing, then antenna repair until clean, since rerouted long nets can break the rule
+# again; fill, and the views with their extraction
+proc antenna_violations {} {
+    set count [check_antennas]
+    if {![string is integer -strict $count]} {
+        error "eco: check_antennas gave no count ($count)"
+    }
+    return $count
+}
+proc route_and_extract {} {
+    global output fillers
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [antenna_violations] > 0} {incr round} {
+        puts "eco: antenna round $round"
+        repair_antennas -iterations 5 -ratio_margin 30
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
+    }
+    filler_placement $fillers
+    check_placement
+    global_connect
+    write_views $output $fillers
+    read_extraction $output
+}
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+route_and_extract
+
+# Repair rounds on extracted wires, on new cells and touched nets only, until nothing misses
+proc misses {} {
+    set count 0
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+            incr count
+        }
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition 0.85 [current_design]
+        incr count [sta::max_slew_violation_count]
+        incr count [sta::max_capacitance_violation_count]
+    }
+    read_modes
+    set_mode func
+    return $count
+}
+# A net that the router moved can miss a limit too; such a net is set free for the repair
+proc free_missed_nets {} {
+    global block
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition 0.85 [current_design]
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+                set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+                puts "eco: [$net getName] misses a limit at $pin_name"
+                $net setDoNotTouch 0
+            }
+        }
+    }
+    read_modes
+    set_mode func
+}
+proc worst {check} {
+    return [tcl::mathfunc::min {*}[lmap scene {func_slow func_fast shift_slow shift_fast} {
+        worst_slack $check -scene $scene
+    }]]
+}
+for {set round 1} {$round <= 3 && [misses] > 0} {incr round} {
+    puts [format "eco: repair round %d, worst setup %.3f ns, worst hold %.3f ns" $round [worst -max] [worst -min]]
+    remove_fillers
+    global_route -start_incremental
+    hold_old 1
+    free_missed_nets
+    repair_design_all -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.05
+    hold_old 0
+    place_new
+    global_route -end_incremental
+    route_and_extract
+}
+puts [format "eco: after the repair, worst setup %.3f ns, worst hold %.3f ns, %d scenes or limits missed" \
+    [worst -max] [worst -min] [misses]]
+write_stage_metrics $output.metrics "After the functional ECO, wires extracted (max rules at slow, min at fast)"
