@@ -18,15 +18,16 @@ EQCHECK_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_PLACED_NETLIST := $(EQCHECK_DIR)/netlists/placed.v
 EQCHECK_FINAL_NETLIST ?= $(wildcard $(BUILD)/final/$(TOP).v)
 
-.PHONY: equivalence eqcheck eqcheck-synth eqcheck-placed eqcheck-final
-equivalence: eqcheck
+.PHONY: equivalence eqcheck eqcheck-synth eqcheck-placed eqcheck-final eqcheck-sync eqcheck-sync-synth eqcheck-sync-final
+equivalence: eqcheck eqcheck-sync
 eqcheck: eqcheck-synth eqcheck-final
 
-# $(call eqcheck_ref,NAME,OPTIONS) writes the reference into $(EQCHECK_DIR)/NAME
+# $(call eqcheck_ref,NAME,OPTIONS[,RTL]) writes the reference into $(EQCHECK_DIR)/NAME, from the design's RTL
+# or the files given
 define eqcheck_ref
 	$(SYNTH) ref --top $(TOP) $(RTL_PARAMETERS:%=-G %) $(2) $(EQCHECK_LIBS:%=--lib %) \
 		--threads $(EQCHECK_THREADS) -o $(EQCHECK_DIR)/$(1)/reference.v \
-		--findings $(EQCHECK_DIR)/$(1)/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/$(1)/reference.log 2>&1 \
+		--findings $(EQCHECK_DIR)/$(1)/findings.txt $(or $(3),$(RTL_FILES)) > $(EQCHECK_DIR)/$(1)/reference.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/$(1)/reference.log; exit 1; }
 endef
 
@@ -100,3 +101,38 @@ $(EQCHECK_PLACED_NETLIST): $(BUILD)/place/$(TOP).def $(SRAM_LEFS)
 	$(DEF_READER) -exit -no_init -no_splash $(@D)/placed.tcl > $(@D)/placed.log 2>&1 \
 		|| { tail -20 $(@D)/placed.log; exit 1; }
 	mv $@.new $@
+
+# Functional ECO (eco/sync.mk): the patched RTL's synthesis against the patched RTL, then the ECO's
+# netlist against that synthesis, register by register with scan shift off. The patched netlist has
+# the RTL's scan_out, tied low, which the chains drive in the ECO's, so the port comes off both. The
+# lockup latches, which the patched synthesis lacks and which only the scan data pins read, come off
+# the ECO's netlist too.
+SYNC_EQCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNC_SRC)/design.json"))["files"]))')
+
+eqcheck-sync: eqcheck-sync-synth eqcheck-sync-final
+
+eqcheck-sync-synth: $(BUILD)/sync_synth/$(TOP).v
+	@rm -rf $(EQCHECK_DIR)/sync_synth
+	@mkdir -p $(EQCHECK_DIR)/sync_synth
+	@echo "eqcheck-sync-synth: $(EQCHECK_DIR)/sync_synth"
+	cp $(BUILD)/sync_synth/$(TOP).v $(EQCHECK_DIR)/sync_synth/netlist.v
+	cp -r $(BUILD)/sync_synth/stages $(EQCHECK_DIR)/sync_synth/stages
+	$(call eqcheck_ref,sync_synth,,$(SYNC_EQCHECK_RTL))
+	cd $(EQCHECK_DIR) && $(EQCHECK_JOB) job --design $(CURDIR)/$(SYNC_SRC)/design.json --top $(TOP) \
+		--reference sync_synth/reference.v --findings sync_synth/findings.txt --netlist sync_synth/netlist.v \
+		--hints sync_synth/stages $(EQCHECK_LIBS:%=--liberty %) --threads $(EQCHECK_THREADS) \
+		--budget $(EQCHECK_BUDGET_S) --report sync_synth/report.json --log sync_synth/eqcheck.log -o sync_synth/job.yaml
+	$(call eqcheck_run,sync_synth,)
+
+eqcheck-sync-final: eqcheck-sync-synth $(SYNC_FINAL)/$(TOP).v
+	@rm -rf $(EQCHECK_DIR)/sync_final
+	@mkdir -p $(EQCHECK_DIR)/sync_final
+	@echo "eqcheck-sync-final: $(EQCHECK_DIR)/sync_final"
+	$(EQCHECK_JOB) remove-port --top $(TOP) --port scan_out $(BUILD)/sync_synth/$(TOP).v $(EQCHECK_DIR)/sync_final/patched.v
+	$(EQCHECK_JOB) remove-port --top $(TOP) --port scan_out $(SYNC_FINAL)/$(TOP).v $(EQCHECK_DIR)/sync_final/scan.v
+	$(EQCHECK_JOB) remove-lockups --pattern 'scan_lockup_*' $(EQCHECK_DIR)/sync_final/scan.v $(EQCHECK_DIR)/sync_final/netlist.v
+	cd $(EQCHECK_DIR) && $(EQCHECK_JOB) pair --design $(CURDIR)/$(SYNC_SRC)/design.json --top $(TOP) \
+		--golden sync_final/patched.v --netlist sync_final/netlist.v $(EQCHECK_LIBS:%=--liberty %) \
+		--constant scan_en=0 --constant scan_mode=0 --threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) \
+		--report sync_final/report.json --log sync_final/eqcheck.log -o sync_final/job.yaml
+	$(call eqcheck_run,sync_final,--golden-netlist sync_final/patched.v)

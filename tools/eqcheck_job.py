@@ -81,6 +81,16 @@ def open_value_kinds(findings):
     return kinds & OPEN_VALUE_KINDS
 
 
+def held_inputs(settings, ports):
+    constants = []
+    for setting in settings:
+        name, _, value = setting.partition("=")
+        if value not in ("0", "1") or not port_bit(name, ports):
+            fail(f"bad constant {setting}")
+        constants.append((name, value))
+    return constants
+
+
 def write_job(args):
     with open(args.design) as text:
         design = json.load(text)
@@ -94,12 +104,7 @@ def write_job(args):
             fail(f"reset {reset['port']} is no input of the reference")
         resets.append((reset["port"], 0 if reset["active"] == "low" else 1))
 
-    constants = []
-    for setting in args.constant:
-        name, _, value = setting.partition("=")
-        if value not in ("0", "1") or not port_bit(name, ports):
-            fail(f"bad constant {setting}")
-        constants.append((name, value))
+    constants = held_inputs(args.constant, ports)
 
     # An x of the reference (such as a read past the end of a vector) may be any value in the netlist.
     # dont_care needs free registers, so the job names a mode and pairs no registers.
@@ -140,7 +145,10 @@ def write_job(args):
 def write_pair_job(args):
     with open(args.design) as text:
         design = json.load(text)
-    clocks = design_clocks(design, input_ports(args.golden))
+    ports = input_ports(args.golden)
+    clocks = design_clocks(design, ports)
+
+    constants = held_inputs(args.constant, ports)
 
     # Register by register, so the clock tree's copies of the clock gates are allowed by name
     lines = [
@@ -157,6 +165,8 @@ def write_pair_job(args):
         f"report_json: {args.report}",
         f"log_file: {args.log}",
     ]
+    if constants:
+        lines.append(f"constants: {yaml_map(constants)}")
     with open(args.output, "w") as job:
         job.write("\n".join(lines) + "\n")
     print(f"eqcheck_job: {args.output}: {args.netlist} against {args.golden}, {len(clocks)} clocks")
@@ -188,6 +198,49 @@ def remove_port(args):
     with open(args.output, "w") as text:
         text.write(netlist)
     print(f"eqcheck_job: {args.output}: {args.netlist} without port {args.port}")
+
+
+def remove_lockups(args):
+    """Scan lockup latches only pass the chain from one clock to the next, so with scan_en held at 0
+    nothing reads them. Each is taken out, its output net is driven by its input instead, and the
+    net must reach nothing but scan data pins, through buffers at most."""
+    with open(args.netlist) as text:
+        netlist = text.read()
+    cell = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\n", re.S | re.M)
+    pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    loads = {}
+    lockups = []
+    for match in cell.finditer(netlist):
+        master, name = match.group(1), match.group(2).strip()
+        pins = {p: n.strip() for p, n in pin.findall(match.group(3))}
+        for p, n in pins.items():
+            if p not in ("X", "Y", "Q", "Q_N"):
+                loads.setdefault(n, []).append((master, p, pins.get("X")))
+        if fnmatch.fnmatchcase(name, args.pattern):
+            lockups.append((match.group(0), name, pins))
+
+    def only_scan(net, depth=0):
+        for master, p, output in loads.get(net, []):
+            if p == "SCD" or (p == "A" and output is None):
+                continue
+            if depth < 4 and p == "A" and output and re.search(r"__(buf|clkbuf|dlygate|clkdlybuf)", master):
+                if not only_scan(output, depth + 1):
+                    return False
+                continue
+            return False
+        return True
+
+    for text, name, pins in lockups:
+        if set(pins) != {"D", "Q", "GATE_N"}:
+            fail(f"{name} is no lockup latch ({', '.join(sorted(pins))})")
+        if not only_scan(pins["Q"]):
+            fail(f"{name} reaches a pin other than a scan data pin")
+        netlist = netlist.replace(text, f"  assign {pins['Q']} = {pins['D']} ;\n")
+    if not lockups:
+        fail(f"no cell matches {args.pattern} in {args.netlist}")
+    with open(args.output, "w") as text:
+        text.write(netlist)
+    print(f"eqcheck_job: {args.output}: {args.netlist} without {len(lockups)} lockup latches")
 
 
 def physical_instances(netlist, patterns):
@@ -267,6 +320,7 @@ def main():
     pair.add_argument("--golden", required=True, help="the earlier netlist")
     pair.add_argument("--netlist", required=True)
     pair.add_argument("--liberty", action="append", required=True)
+    pair.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
     pair.add_argument("--threads", type=int, default=4)
     pair.add_argument("--budget", type=int, required=True, help="wall seconds")
     pair.add_argument("--report", required=True)
@@ -280,6 +334,12 @@ def main():
     strip.add_argument("netlist")
     strip.add_argument("output")
     strip.set_defaults(run=remove_port)
+
+    lockups = commands.add_parser("remove-lockups", help="copy a netlist without its scan lockup latches")
+    lockups.add_argument("--pattern", required=True, help="instance names, * for any word characters")
+    lockups.add_argument("netlist")
+    lockups.add_argument("output")
+    lockups.set_defaults(run=remove_lockups)
 
     check = commands.add_parser("verdict", help="pass only on a proof")
     check.add_argument("--exit-status", type=int, required=True)
