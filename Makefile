@@ -310,7 +310,7 @@ signoff: $(FINAL)/$(TOP).gds $(SYNC_FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	signoff run signoff/$(TOP)_sync.toml $(SIGNOFF_FLAGS) --out $(SYNC_SIGNOFF)/$(TOP)-sync \
 		> $(SYNC_SIGNOFF)/signoff.log 2>&1 & eco=$$!; failed=; \
 	echo "signoff: $(BUILD)/signoff/signoff.log and $(SYNC_SIGNOFF)/signoff.log"; \
-	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def || failed="$$failed check_floorplan"; \
+	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def --chains $(SYNC_FINAL)/scan_chains.txt || failed="$$failed check_floorplan"; \
 	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt \
 		--work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
 	scripts/own_pending clocks -- scripts/clock_report --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) \

@@ -37,7 +37,7 @@ ci-layout: ci-flow
 
 ci-own: ci-flow
 	scripts/own_pending floorplan -- scripts/check_floorplan $(BUILD)/place/$(TOP).def
-	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def
+	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def --chains $(SYNC_FINAL)/scan_chains.txt
 	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt --work $(CI)/scan_flush
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/four_state tests/four_state/run

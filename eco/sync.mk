@@ -49,7 +49,8 @@ $(BUILD)/sync_layout/$(TOP).odb: $(BUILD)/sync_layout.sum
 	$(call stage,sync_layout,ECO_EDITS=$(BUILD)/sync_plan/edits.tcl FLOW_INPUT=$(BUILD)/eco/$(TOP).odb \
 		FLOW_OUTPUT=$(BUILD)/sync_layout/$(TOP) $(PNR_RUN) flow/functional_eco.tcl)
 	@mkdir -p $(SYNC_FINAL)
-	cp $(BUILD)/sync_layout/$(TOP).def $(BUILD)/sync_layout/$(TOP).v $(BUILD)/sync_plan/scan_chains.txt $(SYNC_FINAL)/
+	cp $(BUILD)/sync_layout/$(TOP).def $(BUILD)/sync_layout/$(TOP).v $(BUILD)/sync_plan/scan_chains.txt \
+		$(BUILD)/sync_plan/scan_chains.order $(SYNC_FINAL)/
 	@grep '^eco:' $(BUILD)/sync_layout/sync_layout.log
 	@cat $(BUILD)/sync_layout/$(TOP).metrics
 

@@ -111,7 +111,7 @@ place_new
 hold_old 1
 estimate_parasitics -placement
 repair_design_all -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.8
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 place_new
 hold_old 0
