@@ -91,7 +91,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 .DELETE_ON_ERROR:
 
 all: flow
-flow: place report picture gds final-picture layout-picture
+flow: place report picture gds sync-gds final-picture layout-picture
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
@@ -290,27 +290,27 @@ $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 $(BUILD)/final.png: $(BUILD)/final-picture.sum
 	$(call stage,final-picture,FLOW_INPUT=$(FINAL)/$(TOP).def FLOW_OUTPUT=$@ $(VIEWER_RUN) flow/final_picture.tcl)
 
-# Picture for the README: SRAMs, cell density and the core_clk trunk, drawn from the final DEF
+# Picture for the README: SRAMs, cell density and the core_clk trunk, drawn from the ECO's final DEF
 PICTURE_RUN = $(GDS_RUN)
 .PHONY: layout-picture
 layout-picture: $(BUILD)/layout.png
 
-$(BUILD)/layout.png: $(FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
+$(BUILD)/layout.png: $(SYNC_FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
 	$(PICTURE_RUN) flow/layout_picture.py $< $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# Sign-off of both layouts: release 1.2's under signoff/oboe_gmp.toml, and release 1.3's, the functional
-# ECO on it, under signoff/oboe_gmp_sync.toml. Each run takes up to an hour, so they go in the background
-# side by side while the project's own checks run on the ECO layout. The target fails if any of them does.
-# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, after a change that moves them.
+# Sign-off of both layouts: release 1.2's under signoff/oboe_gmp.toml, then release 1.3's, the functional
+# ECO on it, under signoff/oboe_gmp_sync.toml. Each run takes up to 45 minutes and most of the machine's
+# memory, so they run one after the other, the first in the background while the project's own checks
+# run on the ECO layout. The target fails if any of them does. SIGNOFF_FLAGS=--record writes the runs'
+# figures into runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
 SYNC_SIGNOFF := $(BUILD)/signoff_sync
 signoff: $(FINAL)/$(TOP).gds $(SYNC_FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@mkdir -p $(BUILD)/signoff $(SYNC_SIGNOFF) $(BUILD)/clocks
-	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & release=$$!; \
-	signoff run signoff/$(TOP)_sync.toml $(SIGNOFF_FLAGS) --out $(SYNC_SIGNOFF)/$(TOP)-sync \
-		> $(SYNC_SIGNOFF)/signoff.log 2>&1 & eco=$$!; failed=; \
-	echo "signoff: $(BUILD)/signoff/signoff.log and $(SYNC_SIGNOFF)/signoff.log"; \
-	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def --chains $(SYNC_FINAL)/scan_chains.txt || failed="$$failed check_floorplan"; \
+	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & release=$$!; failed=; \
+	echo "signoff: $(BUILD)/signoff/signoff.log, then $(SYNC_SIGNOFF)/signoff.log"; \
+	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def --chains $(SYNC_FINAL)/scan_chains.txt \
+		|| failed="$$failed check_floorplan"; \
 	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt \
 		--work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
 	scripts/own_pending clocks -- scripts/clock_report --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
@@ -322,7 +322,8 @@ signoff: $(FINAL)/$(TOP).gds $(SYNC_FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run \
 		|| failed="$$failed residence_margin"; \
 	wait $$release || failed="$$failed signoff"; \
-	wait $$eco || failed="$$failed signoff_sync"; \
+	signoff run signoff/$(TOP)_sync.toml $(SIGNOFF_FLAGS) --out $(SYNC_SIGNOFF)/$(TOP)-sync \
+		> $(SYNC_SIGNOFF)/signoff.log 2>&1 || failed="$$failed signoff_sync"; \
 	tail -1 $(BUILD)/signoff/signoff.log; tail -1 $(SYNC_SIGNOFF)/signoff.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
