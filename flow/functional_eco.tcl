@@ -88,23 +88,105 @@ proc hold_old {state} {
         }
     }
 }
-proc place_new {} {
-    global existing
-    foreach inst $existing {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+# The legalizer knows nothing of the well taps, and short rows at the macro halos have none, so a
+# new cell that lands over 13 um from a tap in its row goes back beside the nearest one
+proc taps_by_row {} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+            lassign [$inst getOrigin] x y
+            dict lappend rows $y [expr {$x + [[$inst getMaster] getWidth] / 2}]
         }
     }
-    detailed_placement -max_displacement {400 100}
+    return $rows
+}
+proc far_from_taps {rows} {
+    global existing
+    set old [dict create]
     foreach inst $existing {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
+        dict set old [$inst getName] 1
+    }
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $old [$inst getName]] || [string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getOrigin] x y
+        set middle [expr {$x + [[$inst getMaster] getWidth] / 2}]
+        set nearest {}
+        if {[dict exists $rows $y]} {
+            foreach tap [dict get $rows $y] {
+                if {$nearest eq {} || abs($tap - $middle) < abs($nearest - $middle)} {
+                    set nearest $tap
+                }
+            }
+        }
+        if {$nearest eq {} || abs($nearest - $middle) > 13000} {
+            lappend far [list $inst $nearest $y]
+        }
+    }
+    return $far
+}
+# Old cells stay locked for the whole stage, since antenna repair legalizes its diodes too, and
+# are written back as placed
+proc lock_old {status} {
+    global existing
+    foreach inst $existing {
+        if {[$inst getPlacementStatus] eq [expr {$status eq "LOCKED" ? "PLACED" : "LOCKED"}]} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+proc place_new {} {
+    global existing
+    detailed_placement -max_displacement {400 100}
+    set rows [taps_by_row]
+    for {set round 1} {$round <= 3} {incr round} {
+        set far [far_from_taps $rows]
+        if {[llength $far] == 0} {
+            break
+        }
+        puts "eco: [llength $far] new cells over 13 um from a tap, moved beside one"
+        foreach item $far {
+            lassign $item inst tap y
+            if {$tap eq {}} {
+                error "eco: no tap in the row of [$inst getName]"
+            }
+            $inst setLocation [expr {$tap + 2000}] $y
             $inst setPlacementStatus PLACED
         }
+        detailed_placement -max_displacement {400 100}
     }
     check_placement
 }
 
 # New cells go beside their logic; the rest stays where it is
+lock_old LOCKED
+place_new
+
+# Each new register's clock buffer stands beside the register that gave the leaf net, and the
+# legalizer may have put the new register far from it, so the buffer is sized for the distance
+proc size_clock_buffers {} {
+    global database
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match eco_clock_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        lassign [$inst getOrigin] x y
+        set reach 0
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getOrigin] sink_x sink_y
+            set reach [expr {max($reach, abs($sink_x - $x) + abs($sink_y - $y))}]
+        }
+        set master [expr {$reach <= 100000 ? "sky130_fd_sc_hd__clkbuf_2" :
+                          $reach <= 250000 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8"}]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$database findMaster $master]
+        }
+    }
+}
+size_clock_buffers
 place_new
 
 # Timing of the new logic on placement wires, repaired before routing
@@ -153,14 +235,17 @@ proc route_and_extract {} {
     filler_placement $fillers
     check_placement
     global_connect
+    lock_old PLACED
     write_views $output $fillers
+    lock_old LOCKED
     read_extraction $output
 }
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 route_and_extract
 
-# Repair rounds on extracted wires, on new cells and touched nets only, until nothing misses
+# Repair rounds on extracted wires, on new cells and touched nets only, until nothing misses. The
+# limits are counted with scan_en and scan_mode set free, as sign-off holds their nets to them too.
 proc misses {} {
     set count 0
     foreach scene {func_slow func_fast shift_slow shift_fast} {
@@ -170,6 +255,7 @@ proc misses {} {
     }
     foreach mode {func shift} {
         set_mode $mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
         set_max_transition 0.85 [current_design]
         incr count [sta::max_slew_violation_count]
         incr count [sta::max_capacitance_violation_count]
@@ -183,6 +269,7 @@ proc free_missed_nets {} {
     global block
     foreach mode {func shift} {
         set_mode $mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
         set_max_transition 0.85 [current_design]
         sta::redirect_string_begin
         report_check_types -max_slew -max_capacitance -violators
