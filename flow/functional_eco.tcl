@@ -164,6 +164,103 @@ proc place_new {} {
 lock_old LOCKED
 place_new
 
+# The root of a clock net through the tree's buffers and inverters, with the number of inversions, or
+# nothing behind a clock gate
+proc clock_root {net} {
+    global roots
+    if {[info exists roots($net)]} {
+        return $roots($net)
+    }
+    set result {}
+    set inversions 0
+    set current $net
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver {}
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master] || [string match *__buf_* $master] || [string match *dlygate* $master]
+            || [string match *clkdlybuf* $master]} {
+            set current [[$inst findITerm A] getNet]
+        } elseif {[string match *inv* $master]} {
+            incr inversions
+            set current [[$inst findITerm A] getNet]
+        } elseif {[string match *mux2* $master]} {
+            set result [list [$inst getName] [expr {$inversions % 2}]]
+            break
+        } else {
+            break
+        }
+    }
+    set roots($net) $result
+    return $result
+}
+
+# A new register that the legalizer put far from its clock buffer takes the leaf net of the nearest
+# old register on the same root with the same polarity and no clock gate, and its buffer moves beside
+# it, so neither the old leaf nor the new register sees a long wire
+proc reclock_far_registers {} {
+    global existing
+    set sinks {}
+    foreach inst $existing {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match *df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getOrigin] x y
+        lappend sinks [list $x $y [$clock getNet]]
+    }
+    set moved 0
+    foreach buffer [[ord::get_db_block] getInsts] {
+        if {![string match eco_clock_* [$buffer getName]]} {
+            continue
+        }
+        set leaf [[$buffer findITerm A] getNet]
+        set register {}
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                set register [$iterm getInst]
+            }
+        }
+        lassign [$buffer getOrigin] buffer_x buffer_y
+        lassign [$register getOrigin] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= 60000} {
+            continue
+        }
+        set root [clock_root $leaf]
+        if {$root eq {}} {
+            error "eco: the leaf of [$buffer getName] has no clock root"
+        }
+        set best {}
+        foreach sink $sinks {
+            lassign $sink sink_x sink_y net
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best ne {} && $distance >= [lindex $best 0]} {
+                continue
+            }
+            if {[clock_root $net] eq $root} {
+                set best [list $distance $net $sink_x $sink_y]
+            }
+        }
+        lassign $best - net sink_x sink_y
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        $buffer setLocation $sink_x $sink_y
+        $buffer setPlacementStatus PLACED
+        dict set ::touched [$leaf getName] 1
+        dict set ::touched [$net getName] 1
+        incr moved
+    }
+    puts "eco: $moved new registers take a nearer clock leaf"
+}
+
 # Each new register's clock buffer stands beside the register that gave the leaf net, and the
 # legalizer may have put the new register far from it, so the buffer is sized for the distance
 proc size_clock_buffers {} {
@@ -186,6 +283,7 @@ proc size_clock_buffers {} {
         }
     }
 }
+reclock_far_registers
 size_clock_buffers
 place_new
 
