@@ -31,6 +31,9 @@ SETTINGS_sync_synth := $(SETTINGS_synth)
 SETTINGS_sync_layout := $(SETTINGS_eco)
 SETTINGS_sync_gds := $(SETTINGS_gds)
 
+# The scan stitching writes the chain order during placement
+$(BUILD)/scan_chains.order: $(BUILD)/place/$(TOP).odb ;
+
 $(SYNC_SRC)/design.json: $(BUILD)/sync_src.sum
 	scripts/eco_copy --patch $(SYNC_PATCH) --out $(SYNC_SRC)
 
