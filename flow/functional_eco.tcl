@@ -203,10 +203,12 @@ proc clock_root {net} {
     return $result
 }
 
-# A new register that the legalizer put far from its clock buffer takes the leaf net of the nearest
-# old register on the same root with the same polarity and no clock gate, and its buffer moves beside
-# it, so neither the old leaf nor the new register sees a long wire
-proc reclock_far_registers {} {
+# Once placed, each new register takes the leaf net of the nearest old register on the same clock
+# root, with the same polarity and no clock gate, so its clock arrives with its neighbours' and the
+# leaf takes a short stub. Its clock buffer from the plan, which only carried the leaf's name, goes.
+# Among leaves within 60 um of the nearest, the nearest with fewer than two new sinks is taken, so
+# that no leaf's load grows by more than two flops where it can.
+proc clock_new_registers {} {
     global existing
     set sinks {}
     foreach inst $existing {
@@ -217,75 +219,66 @@ proc reclock_far_registers {} {
         lassign [$inst getOrigin] x y
         lappend sinks [list $x $y [$clock getNet]]
     }
-    set moved 0
+    set taken [dict create]
+    set count 0
     foreach buffer [[ord::get_db_block] getInsts] {
         if {![string match eco_clock_* [$buffer getName]]} {
             continue
         }
         set leaf [[$buffer findITerm A] getNet]
+        set stub [[$buffer findITerm X] getNet]
         set register {}
-        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        foreach iterm [$stub getITerms] {
             if {[$iterm getInst] ne $buffer} {
-                set register [$iterm getInst]
+                set register $iterm
             }
         }
-        lassign [$buffer getOrigin] buffer_x buffer_y
-        lassign [$register getOrigin] x y
-        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= 60000} {
-            continue
-        }
+        lassign [[$register getInst] getOrigin] x y
         set root [clock_root $leaf]
         if {$root eq {}} {
             error "eco: the leaf of [$buffer getName] has no clock root"
         }
-        set best {}
+        set nearest {}
         foreach sink $sinks {
             lassign $sink sink_x sink_y net
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best ne {} && $distance >= [lindex $best 0]} {
+            if {$nearest ne {} && $distance >= [lindex $nearest 0] + 60000} {
                 continue
             }
             if {[clock_root $net] eq $root} {
-                set best [list $distance $net $sink_x $sink_y]
+                lappend nearest_list [list $distance $net]
+                if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $net]
+                }
             }
         }
-        lassign $best - net sink_x sink_y
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
-        $buffer setLocation $sink_x $sink_y
-        $buffer setPlacementStatus PLACED
+        set best {}
+        foreach candidate $nearest_list {
+            lassign $candidate distance net
+            if {$distance > [lindex $nearest 0] + 60000} {
+                continue
+            }
+            set uses [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
+            set full [expr {$uses >= 2 ? $uses : 0}]
+            if {$best eq {} || $full < [lindex $best 0] || ($full == [lindex $best 0] && $distance < [lindex $best 1])} {
+                set best [list $full $distance $net]
+            }
+        }
+        unset nearest_list
+        set net [lindex $best 2]
+        dict incr taken [$net getName]
+        $register disconnect
+        $register connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $stub
         dict set ::touched [$leaf getName] 1
         dict set ::touched [$net getName] 1
-        incr moved
+        incr count
     }
-    puts "eco: $moved new registers take a nearer clock leaf"
+    puts "eco: $count new registers on the nearest leaf nets, [dict size $taken] leaves, at most [tcl::mathfunc::max {*}[dict values $taken]] new sinks on one"
 }
 
-# Each new register's clock buffer stands beside the register that gave the leaf net, and the
-# legalizer may have put the new register far from it, so the buffer is sized for the distance
-proc size_clock_buffers {} {
-    global database
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match eco_clock_* [$inst getName]]} {
-            continue
-        }
-        set net [[$inst findITerm X] getNet]
-        lassign [$inst getOrigin] x y
-        set reach 0
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getOrigin] sink_x sink_y
-            set reach [expr {max($reach, abs($sink_x - $x) + abs($sink_y - $y))}]
-        }
-        set master [expr {$reach <= 100000 ? "sky130_fd_sc_hd__clkbuf_2" :
-                          $reach <= 250000 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8"}]
-        if {[[$inst getMaster] getName] ne $master} {
-            $inst swapMaster [$database findMaster $master]
-        }
-    }
-}
-reclock_far_registers
-size_clock_buffers
-place_new
+clock_new_registers
 
 # Timing of the new logic on placement wires, repaired before routing
 hold_old 1
