@@ -1,8 +1,9 @@
 # Landing checks, run by .ci/run as `make ci`, on the shipped design: release 1.3, the functional ECO
 # (eco/sync.mk) on release 1.2's layout. Function and mutants on the patched copy, the flow at full size
 # through detailed routing and the ECO stage, constraints and taps of the placed design, the layout
-# checks that the router's result must pass, the ECO's frozen items and goals, equivalence, and the
-# project's own checks. A miss passes only where signoff/pending lists it.
+# checks that the router's result must pass, the ECO's frozen items, equivalence, and the project's
+# own checks. The goals need the bench's figures and the layout's together, so make signoff checks
+# them. A miss passes only where signoff/pending lists it.
 #
 # The critical path is the flow to the ECO's routed layout and then the layout checks, whose routing
 # check takes about 13 minutes. The GDS and the pictures are left to `make signoff`, since no check
@@ -32,7 +33,7 @@ ci-early: ci-flow
 
 ci-layout: ci-flow
 	signoff run signoff/$(TOP)_sync.toml \
-		--only sdc,constrained,exceptions,macros,grid,placement,routing,slack,electrical,frozen,goals \
+		--only sdc,constrained,exceptions,macros,grid,placement,routing,slack,electrical,frozen \
 		-j $(SIGNOFF_JOBS) --out $(CI)/layout
 
 ci-own: ci-flow
