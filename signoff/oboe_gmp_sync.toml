@@ -131,8 +131,8 @@ reason = "the early bit is held from one SFD to the next (at least 64 bytes); th
 start = "build/flow/final/oboe_gmp.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["eco_clock_*", "g_lane[*].u_frontend.last_offset_q*", "g_lane[*].u_frontend.aligned_moved_q*", "g_lane[*].u_frontend.entry_q[*][21]*", "g_lane[*].u_ingress.word_moved*", "g_lane[*].u_parser.s1_moved_q*", "g_lane[*].u_parser.u_sync.*"]
-reason = "the registers that the ECO adds (the moved bit through the FIFO and the synchronization state) are new sinks, each behind a clock buffer of its own (eco_clock_*) on an existing leaf net of its lane's rx_clk or of core_clk"
+except = ["g_lane[*].u_frontend.last_offset_q*", "g_lane[*].u_frontend.aligned_moved_q*", "g_lane[*].u_frontend.entry_q[*][21]*", "g_lane[*].u_ingress.word_moved*", "g_lane[*].u_parser.s1_moved_q*", "g_lane[*].u_parser.u_sync.*"]
+reason = "the registers that the ECO adds (the moved bit through the FIFO and the synchronization state) are new sinks on existing leaf nets of their lane's rx_clk and of core_clk, each on the leaf of its nearest old neighbour"
 
 [[goal]]
 figure = "cells_added"
