@@ -747,3 +747,5 @@ RTL freeze
 
 The RTL was frozen at commit ``cfcde13``, after the first whole sign-off run. From then on an RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
+Release 1.3's change, code-group synchronization (R18), stands as the patch ``eco/sync.patch`` and
+reaches the layout as a functional ECO on release 1.2's database.

@@ -34,11 +34,17 @@ b1c3620  bench, seeds 1 to 100       bench      n/a         n/a       n/a       
 86c6c98  whole sign-off rel12, 1.1   sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
 329c8bd  capture timing cap1         sign-off   +0.552      0         +0.092    n/a        n/a    n/a         capture.rst
 91085d7  whole sign-off rel13, 1.2   sign-off   +0.552      0         +0.092    2,709      0      1.358       signoff.rst
+4236fdb  ECO trials run1 to run5     ECO        -22.4 to    n/a       +0.089    n/a        0      1.448       eco_sync.rst
+                                                +0.092
+148135c  ECO trials run6 to run16    ECO        +0.101 to   0         +0.066    n/a        0      1.449       eco_sync.rst
+                                                +0.268
+de31562  ECO trial run19, kept       ECO        +0.107      0         +0.087    n/a        0      1.448       eco_sync.rst
+74e6eb1  whole sign-off rel14, 1.3   sign-off   +0.184      0         +0.094    2,709      0      1.375       signoff.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route
 stage's first global route (the first GRT-9010 line of its log). For rel3, rel5, rel11, rel12 and
-rel13 it is 2,709 tracks on 1,936 gcell edges; the route stage's later global routes read 2,310 after
+rel13 it is 2,709 tracks on 1,936 gcell edges (rel14's release database too); the route stage's later global routes read 2,310 after
 repair and antenna diodes and 14 before the last detailed route, and rel11's ECO read 6. Every
 such edge still had free physical tracks, and detailed routing finished without markers. "not
 kept" means that the run's log was not kept, so its figure was not recorded. Cell area is the

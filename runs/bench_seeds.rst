@@ -135,3 +135,21 @@ case.
 ``make bench-seeds`` at commit b1c3620: 1,200 of 1,200 runs passed, every run 100 of 100. The
 workload's read-to-pin time (32 at 53 seeds, 33 at 47), the LATENCY registers (at most 40) and the
 lane rate (1.25006 Gbaud) are as above.
+
+Release 1.3: the patched copy
+-----------------------------
+
+From release 1.3 ``make bench-seeds`` runs the bench of the patched copy (``build/sync/src``, the
+RTL, testbench and model of ``eco/sync.patch``). The first sweep of the patched bench, before the
+patch's commit, failed 47 of 1,200 runs: core_reset at 27 seeds and odd_offsets at 20, all in the
+new check that the first characters mapped after synchronization start at the model's first
+synchronized word. At every failing seed the mapped characters matched the sent stream from that
+word on for 50 to 63 characters, and then differed at the UDP checksum (cleared) and the
+correctionField (updated) of a PTP event frame: the check compared 64 characters of the raw
+stream, which the design edits. It now compares up to the first field that the design may edit,
+requires one matching place, and requires the scoreboard's first aligned frame to start there.
+With the expected place one word off it fails (seed 2, both runs).
+
+``make bench-seeds`` on the patch of commit ``74e6eb1``: 1,200 of 1,200 runs passed, every run
+100 of 100 seeds. ``make bench-cases`` and CI run the cases of tests/cases/bench_seeds.txt on the
+patched copy.

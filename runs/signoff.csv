@@ -15,3 +15,19 @@ oboe_gmp,setup_slack_ns,0.551687
 oboe_gmp,synth_cells,91453
 oboe_gmp,timed_endpoints,177593
 oboe_gmp,wire_length_um,6.32822e+06
+oboe_gmp-sync,bench_lane_gbaud,1.25006
+oboe_gmp-sync,bench_worst_read_to_pin_cycles,32
+oboe_gmp-sync,cell_area_um2,1.37466e+06
+oboe_gmp-sync,core_area_um2,6.9389e+06
+oboe_gmp-sync,die_area_um2,6.9984e+06
+oboe_gmp-sync,die_aspect,1.5
+oboe_gmp-sync,excepted_endpoints,2582
+oboe_gmp-sync,exceptions,12
+oboe_gmp-sync,hold_slack_ns,0.093703
+oboe_gmp-sync,max_delays_ns,10
+oboe_gmp-sync,period_ns,10
+oboe_gmp-sync,power_mw,293.161
+oboe_gmp-sync,setup_slack_ns,0.184078
+oboe_gmp-sync,synth_cells,91678
+oboe_gmp-sync,timed_endpoints,178909
+oboe_gmp-sync,wire_length_um,6.53072e+06

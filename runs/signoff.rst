@@ -308,3 +308,41 @@ environment, in 61 minutes.
   (now with capture, whose ``scan_clk`` figures equal shift's), restart phase 60 ns, four-state
   PASS, residence margin 14 cycles over 2,097 fields, read-to-pin 32 cycles, and the capture
   crossing table PASS with no miss at any corner and ``scan_en`` settling within 14.124 ns at ss.
+
+Release 1.3: rel14
+------------------
+
+``rel14``, the release: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+74e6eb1, with an empty build folder and only HOME, PATH and the kit's and flow's paths in the
+environment, in 109 minutes. It built release 1.2's database from the unchanged RTL and
+flow, then the functional ECO of ``eco/sync.patch`` on it, the hand-off views from the ECO
+database, and signed off both, one after the other. Two earlier attempts were stopped: at 8dfd1bb
+the project's clock report read scan_clk skew 0.663 ns at ss on the ECO layout (the clock buffers
+of the new registers), and at de31562 the ECO configuration still excepted those buffers, which CI
+then found matching nothing (runs/eco_sync.rst).
+
+* Release 1.2's database: ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record``. Its final DEF is ``rel13``'s byte for byte, and every figure is
+  release 1.2's.
+* The ECO database: ``SIGNOFF PASS oboe_gmp-sync: 30 passed; not applicable: rebuilt, levels, faults, record``.
+  The slack check has 72 items, all passed: func setup +0.184 ns at ss (the
+  synchronized flag of lane 3 to its parser's frame state, through the hold gate), hold +0.094 ns
+  at ff; shift and capture setup +15.257 ns and recovery +14.794 ns at ss (``rst_n`` to a new
+  synchronization register). Frozen 8 of 8 against release 1.2's final DEF (no start cell moved or
+  removed, clock tree, pins, pin order, outline, met5 and via4 unchanged, with the 175 new clock
+  sinks excepted). Goals: 2,141 cells added (at most 3,200), none removed or moved; 4,424 nets
+  rerouted. Clock slew at tt at most 137 ps. Mutants 28 of 30 and 17 of 20 in control logic
+  (survivors 1, 23, 99, 105, 111; every mutant drawn in the new logic was caught), coverage lines
+  99.4%, branches 99.3%. Equivalence with the patched synthesis, crossings 12 of 12 (the moved
+  bit with the FIFO words), DRC and LVS clean. ``--record`` added the configuration's 16 figures
+  to ``runs/signoff.csv``.
+* Project checks on the ECO layout: floorplan and scan 13 of 14 with utilization 55.1% listed in
+  ``signoff/pending`` (chains 1,623 to 1,696, 4.5%), scan flush 16 of 16 chains, clock report
+  PASS (core_clk 3.634 to 4.002 ns at ss, skew 0.367; scan_clk skew 0.488), capture crossings
+  PASS (worst crossing +0.098 ns at ff), restart phase 60 ns, four-state PASS, residence margin
+  14 cycles over 2,097 fields, read-to-pin 32 cycles.
+* Afterwards in the same checkout: ``make equivalence`` EQUIVALENT five times (release 1.2's
+  synthesized, placed and final netlists with its RTL; the patched synthesis with the patched RTL;
+  the ECO netlist with the patched synthesis), ``make bench-cases`` 12 of 12 on the patched copy,
+  and ``make handoff-check`` PASS (every figure within 6.3 ps, SPEF within 0.01%). The ECO netlist with the hold gate of lane 0 fed the lane reset on both
+  inputs (a deliberately broken copy) was refused: eqcheck found a difference at the mapping buffer of lane 0 and exited 2, and the target failed.
