@@ -91,7 +91,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 .DELETE_ON_ERROR:
 
 all: flow
-flow: place report picture gds sync-gds final-picture layout-picture
+flow: place report picture gds sync-gds recovery-gds final-picture layout-picture
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
@@ -113,7 +113,8 @@ clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report \
 		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
 		$(FINAL) $(HANDOFF) $(BUILD)/clocks $(BUILD)/final.png $(BUILD)/gds $(BUILD)/signoff \
-		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush $(BUILD)/layout.png
+		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush $(BUILD)/layout.png \
+		$(BUILD)/sync_* $(SYNC_SRC) $(BUILD)/recovery_* $(BUILD)/signoff_sync $(BUILD)/signoff_recovery
 
 # A stage runs again only when the content of its inputs changes. Its .sum file holds their hashes
 # and is rewritten only when they differ, so make's dates follow content.
@@ -201,17 +202,19 @@ $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 	$(call stage,gds,$(GDS_RUN) flow/gds.py $(FINAL)/$(TOP).def $@ --tech $(LAYOUT_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS))
 
-# Functional ECO of release 1.3 on the routed database above
+# Functional ECO of release 1.3 on the routed database above, and release 1.4's area and power
+# recovery on the ECO's database
 include eco/sync.mk
+include eco/recovery.mk
 
 # Hand-off views: each corner's SPEF and Liberty in sessions of their own, so no corner's delays leak into
 # another's. The SPEF comes from the extraction that sign-off makes, which finds about 8% less wire
 # capacitance than the layout tool's own. The LEF and the netlist with supplies come with the typical corner.
 include tools/handoff.mk
 
-# The views are release 1.3's: the layout after the functional ECO
-HANDOFF_DB := $(BUILD)/sync_layout/$(TOP).odb
-HANDOFF_FINAL := $(SYNC_FINAL)
+# The views are release 1.4's: the layout after the functional ECO and the recovery
+HANDOFF_DB := $(BUILD)/recovery_layout/$(TOP).odb
+HANDOFF_FINAL := $(RECOVERY_FINAL)
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift capture
@@ -278,7 +281,7 @@ handoff-check: scripts/handoff_readback
 		--sram-lib $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib) \
 		--cell-lib-slow $(CELL_LIB_SLOW) --cell-lib-fast $(CELL_LIB_FAST) $(HANDOFF_FIGURES:%=--figures %) \
 		--tolerance-ps $(HANDOFF_TOLERANCE_PS) --timer $(HANDOFF_TOOL) --jobs $(THREADS) --work $(BUILD)/handoff_check \
-		--signoff-dir $(SYNC_SIGNOFF)
+		--signoff-dir $(RECOVERY_SIGNOFF)
 
 $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 	@mkdir -p $(@D)
@@ -290,42 +293,53 @@ $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 $(BUILD)/final.png: $(BUILD)/final-picture.sum
 	$(call stage,final-picture,FLOW_INPUT=$(FINAL)/$(TOP).def FLOW_OUTPUT=$@ $(VIEWER_RUN) flow/final_picture.tcl)
 
-# Picture for the README: SRAMs, cell density and the core_clk trunk, drawn from the ECO's final DEF
+# Picture for the README: SRAMs, cell density and the core_clk trunk, drawn from the shipped DEF
 PICTURE_RUN = $(GDS_RUN)
 .PHONY: layout-picture
 layout-picture: $(BUILD)/layout.png
 
-$(BUILD)/layout.png: $(SYNC_FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
+$(BUILD)/layout.png: $(RECOVERY_FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
 	$(PICTURE_RUN) flow/layout_picture.py $< $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# Sign-off of both layouts: release 1.2's under signoff/oboe_gmp.toml, then release 1.3's, the functional
-# ECO on it, under signoff/oboe_gmp_sync.toml. Each run takes up to 45 minutes and most of the machine's
-# memory, so they run one after the other, the first in the background while the project's own checks
-# run on the ECO layout. The target fails if any of them does. SIGNOFF_FLAGS=--record writes the runs'
-# figures into runs/signoff.csv, after a change that moves them.
+# Sign-off of release 1.2's layout under signoff/oboe_gmp.toml and of the shipped one, release 1.4's
+# recovery, under signoff/oboe_gmp_recovery.toml. Each run takes up to 45 minutes and most of the
+# machine's memory, so they run one after the other, the first in the background while the project's
+# own checks run on the shipped layout. The target fails if any of them does. SIGNOFF_FLAGS=--record
+# writes the runs' figures into runs/signoff.csv, after a change that moves them. Release 1.3's layout
+# (the functional ECO alone) keeps its configuration and is signed off by make signoff-sync.
 SIGNOFF_FLAGS ?=
 SYNC_SIGNOFF := $(BUILD)/signoff_sync
-signoff: $(FINAL)/$(TOP).gds $(SYNC_FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
-	@mkdir -p $(BUILD)/signoff $(SYNC_SIGNOFF) $(BUILD)/clocks
+RECOVERY_SIGNOFF := $(BUILD)/signoff_recovery
+SHIPPED := $(RECOVERY_FINAL)
+signoff: $(FINAL)/$(TOP).gds $(SHIPPED)/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	@mkdir -p $(BUILD)/signoff $(RECOVERY_SIGNOFF) $(BUILD)/clocks
 	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & release=$$!; failed=; \
-	echo "signoff: $(BUILD)/signoff/signoff.log, then $(SYNC_SIGNOFF)/signoff.log"; \
-	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def --chains $(SYNC_FINAL)/scan_chains.txt \
+	echo "signoff: $(BUILD)/signoff/signoff.log, then $(RECOVERY_SIGNOFF)/signoff.log"; \
+	scripts/own_pending floorplan -- scripts/check_floorplan $(SHIPPED)/$(TOP).def --chains $(SHIPPED)/scan_chains.txt \
 		|| failed="$$failed check_floorplan"; \
-	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt \
+	scripts/scan_flush --netlist $(SHIPPED)/$(TOP).v --chains $(SHIPPED)/scan_chains.txt \
 		--work $(BUILD)/scan_flush || failed="$$failed scan_flush"; \
-	scripts/own_pending clocks -- scripts/clock_report --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
+	scripts/own_pending clocks -- scripts/clock_report --netlist $(SHIPPED)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/clocks --threads $(THREADS) || failed="$$failed clock_report"; \
-	mkdir -p $(BUILD)/capture; scripts/capture_crossings --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) \
+	mkdir -p $(BUILD)/capture; scripts/capture_crossings --netlist $(SHIPPED)/$(TOP).v --spef-dir $(HANDOFF) \
 		--work $(BUILD)/capture --threads $(THREADS) > $(BUILD)/capture/crossings.txt || failed="$$failed capture_crossings"; \
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/restart_phase tests/restart_phase/run || failed="$$failed restart_phase"; \
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run \
 		|| failed="$$failed residence_margin"; \
 	wait $$release || failed="$$failed signoff"; \
-	signoff run signoff/$(TOP)_sync.toml $(SIGNOFF_FLAGS) --out $(SYNC_SIGNOFF)/$(TOP)-sync \
-		> $(SYNC_SIGNOFF)/signoff.log 2>&1 || failed="$$failed signoff_sync"; \
-	tail -1 $(BUILD)/signoff/signoff.log; tail -1 $(SYNC_SIGNOFF)/signoff.log; \
+	signoff run signoff/$(TOP)_recovery.toml $(SIGNOFF_FLAGS) --out $(RECOVERY_SIGNOFF)/$(TOP)-recovery \
+		> $(RECOVERY_SIGNOFF)/signoff.log 2>&1 || failed="$$failed signoff_recovery"; \
+	tail -1 $(BUILD)/signoff/signoff.log; tail -1 $(RECOVERY_SIGNOFF)/signoff.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# Release 1.3's layout, the functional ECO before the recovery
+.PHONY: signoff-sync
+signoff-sync: $(SYNC_FINAL)/$(TOP).gds
+	@mkdir -p $(SYNC_SIGNOFF)
+	signoff run signoff/$(TOP)_sync.toml $(SIGNOFF_FLAGS) --out $(SYNC_SIGNOFF)/$(TOP)-sync > $(SYNC_SIGNOFF)/signoff.log 2>&1 \
+		|| { tail -5 $(SYNC_SIGNOFF)/signoff.log; exit 1; }
+	tail -1 $(SYNC_SIGNOFF)/signoff.log
 
 # No control output unknown after reset, in a four-state simulation of the RTL
 four-state: $(SYNC_SRC)/design.json
@@ -349,7 +363,7 @@ bench-cases: $(SYNC_SRC)/design.json
 # every corner on the hand-off SPEF (build/capture/crossings.txt)
 capture-crossings: $(HANDOFF)/$(TOP).gds scripts/capture_crossings
 	@mkdir -p $(BUILD)/capture
-	scripts/capture_crossings --netlist $(SYNC_FINAL)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/capture \
+	scripts/capture_crossings --netlist $(SHIPPED)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/capture \
 		--threads $(THREADS) > $(BUILD)/capture/crossings.txt || { cat $(BUILD)/capture/crossings.txt; exit 1; }
 	@cat $(BUILD)/capture/crossings.txt
 
@@ -357,5 +371,5 @@ capture-crossings: $(HANDOFF)/$(TOP).gds scripts/capture_crossings
 residence-margin: $(SYNC_SRC)/design.json
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include ci.mk

@@ -1,13 +1,14 @@
-# Landing checks, run by .ci/run as `make ci`, on the shipped design: release 1.3, the functional ECO
-# (eco/sync.mk) on release 1.2's layout. Function and mutants on the patched copy, the flow at full size
-# through detailed routing and the ECO stage, constraints and taps of the placed design, the layout
-# checks that the router's result must pass, the ECO's frozen items, equivalence, and the project's
-# own checks. The goals need the bench's figures and the layout's together, so make signoff checks
-# them. A miss passes only where signoff/pending lists it.
+# Landing checks, run by .ci/run as `make ci`, on the shipped design: release 1.4, the area and power
+# recovery (eco/recovery.mk) on release 1.3's functional ECO (eco/sync.mk) of release 1.2's layout.
+# Function and mutants on the patched copy, the flow at full size through detailed routing, the ECO and
+# the recovery, constraints and taps of the placed design, the layout checks that the router's result
+# must pass, the recovery's frozen items, equivalence, and the project's own checks. The goals need the
+# bench's figures and the layout's together, so make signoff checks them. A miss passes only where
+# signoff/pending lists it.
 #
-# The critical path is the flow to the ECO's routed layout and then the layout checks, whose routing
-# check takes about 13 minutes. The GDS and the pictures are left to `make signoff`, since no check
-# here reads them, so the layout checks start as soon as the ECO is routed.
+# The critical path is the flow to the recovered layout and then the layout checks, whose routing
+# check takes about 18 minutes. The GDS and the pictures are left to `make signoff`, since no check
+# here reads them, so the layout checks start as soon as the recovered layout is routed.
 
 CI := build/ci
 SIGNOFF_JOBS ?= 8
@@ -18,7 +19,7 @@ ci: ci-function ci-cases ci-flow ci-early ci-layout ci-own ci-equivalence
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-function: $(SYNC_SRC)/design.json
-	signoff run signoff/$(TOP)_sync.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
+	signoff run signoff/$(TOP)_recovery.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
 
 # Bench runs at the seeds that once failed (tests/cases/bench_seeds.txt), on the patched copy
 ci-cases: $(SYNC_SRC)/design.json
@@ -26,20 +27,20 @@ ci-cases: $(SYNC_SRC)/design.json
 		--jobs 4 --optimize=-O0
 
 ci-flow:
-	$(MAKE) route sync-layout
+	$(MAKE) route recovery-layout
 
 ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(CI)/early
 
 ci-layout: ci-flow
-	signoff run signoff/$(TOP)_sync.toml \
+	signoff run signoff/$(TOP)_recovery.toml \
 		--only sdc,constrained,exceptions,macros,grid,placement,routing,slack,electrical,frozen \
 		-j $(SIGNOFF_JOBS) --out $(CI)/layout
 
 ci-own: ci-flow
 	scripts/own_pending floorplan -- scripts/check_floorplan $(BUILD)/place/$(TOP).def
-	scripts/own_pending floorplan -- scripts/check_floorplan $(SYNC_FINAL)/$(TOP).def --chains $(SYNC_FINAL)/scan_chains.txt
-	scripts/scan_flush --netlist $(SYNC_FINAL)/$(TOP).v --chains $(SYNC_FINAL)/scan_chains.txt --work $(CI)/scan_flush
+	scripts/own_pending floorplan -- scripts/check_floorplan $(RECOVERY_FINAL)/$(TOP).def --chains $(RECOVERY_FINAL)/scan_chains.txt
+	scripts/scan_flush --netlist $(RECOVERY_FINAL)/$(TOP).v --chains $(RECOVERY_FINAL)/scan_chains.txt --work $(CI)/scan_flush
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/four_state tests/four_state/run
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/residence_margin tests/residence_margin/run

@@ -345,4 +345,4 @@ then found matching nothing (runs/eco_sync.rst).
   synthesized, placed and final netlists with its RTL; the patched synthesis with the patched RTL;
   the ECO netlist with the patched synthesis), ``make bench-cases`` 12 of 12 on the patched copy,
   and ``make handoff-check`` PASS (every figure within 6.3 ps, SPEF within 0.01%). The ECO netlist with the hold gate of lane 0 fed the lane reset on both
-  inputs (a deliberately broken copy) was refused: eqcheck found a difference at the mapping buffer of lane 0 and exited 2, and the target failed.
+  inputs (a deliberately broken copy) was refused: the equivalence checker found a difference at the mapping buffer of lane 0 and exited 2, and the target failed.
