@@ -272,20 +272,39 @@ proc electrical_ok {inst} {
 
 # Pins on the paths near each scene's worst setup and hold, which no change may touch, so that no
 # worst slack falls
-proc near_worst_pins {} {
-    global setup_guard hold_window
-    set pins [dict create]
+# Worst slack of every path group in every scene and check: a clock's setup and hold, and the
+# recovery and removal checks, each keep their own worst
+proc group_worsts {} {
+    set worsts [dict create]
     foreach scene {func_slow func_fast shift_slow shift_fast} {
-        foreach side {max min} window [list $setup_guard $hold_window] {
-            set worst [worst_slack -$side -scene $scene]
-            foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$worst + $window}] \
-                -group_path_count 200000 -endpoint_path_count 4] {
-                foreach point [get_property $path points] {
-                    dict set pins [get_full_name [get_property $point pin]] 1
+        set_mode [lindex [split $scene _] 0]
+        foreach group [sta::path_group_names] {
+            foreach side {max min} {
+                set path [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene -group_path_count 1]
+                if {[llength $path]} {
+                    dict set worsts [list $scene $group $side] [get_property [lindex $path 0] slack]
                 }
             }
         }
     }
+    set_mode func
+    return $worsts
+}
+proc near_worst_pins {} {
+    global setup_guard hold_window
+    set pins [dict create]
+    dict for {key worst} [group_worsts] {
+        lassign $key scene group side
+        set window [expr {$side eq "max" ? $setup_guard : $hold_window}]
+        set_mode [lindex [split $scene _] 0]
+        foreach path [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene \
+            -slack_max [expr {$worst + $window}] -group_path_count 200000 -endpoint_path_count 4] {
+            foreach point [get_property $path points] {
+                dict set pins [get_full_name [get_property $point pin]] 1
+            }
+        }
+    }
+    set_mode func
     return $pins
 }
 proc touches {inst pins} {
@@ -296,6 +315,8 @@ proc touches {inst pins} {
     }
     return 0
 }
+
+set start_groups [group_worsts]
 
 # Rounds: every cell with the slack takes the next smaller size together, then each is timed again
 # and goes back where it broke a guard or a limit
@@ -372,27 +393,22 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     }
 }
 
-# A scene whose worst path still ends below its start takes back every resized cell on it or
+# A path group whose worst path still ends below its start takes back every resized cell on it or
 # loading a net of it
-set start_by_scene [dict create]
-foreach scene {func_slow func_fast shift_slow shift_fast} {value_max value_min} $start_worsts {
-    dict set start_by_scene $scene,max $value_max
-    dict set start_by_scene $scene,min $value_min
-}
 for {set pass 1} {$pass <= 100} {incr pass} {
     set fallen {}
-    dict for {key before} $start_by_scene {
-        lassign [split $key ,] scene side
-        if {[worst_slack -$side -scene $scene] < $before - 5e-4} {
-            lappend fallen $scene $side
+    dict for {key after} [group_worsts] {
+        if {[dict exists $start_groups $key] && $after < [dict get $start_groups $key] - 5e-4} {
+            lappend fallen {*}$key
         }
     }
     if {![llength $fallen]} {
         break
     }
     set taken 0
-    foreach {scene side} $fallen {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]
+    foreach {scene group side} $fallen {
+        set_mode [lindex [split $scene _] 0]
+        set path [lindex [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene -group_path_count 1] 0]
         set on_path [dict create]
         foreach point [get_property $path points] {
             dict set on_path [get_full_name [get_property $point pin]] 1
@@ -405,7 +421,8 @@ for {set pass 1} {$pass <= 100} {incr pass} {
             }
         }
     }
-    puts "recovery: pass $pass, [llength $fallen] worst slacks below their start, $taken cells taken back"
+    set_mode func
+    puts "recovery: pass $pass, [expr {[llength $fallen] / 3}] worst slacks below their start, $taken cells taken back"
     if {$taken == 0} {
         error "recovery: a worst slack fell with no resized cell on its path"
     }
