@@ -44,12 +44,14 @@ de31562  ECO trial run19, kept       ECO        +0.107      0         +0.087    
 9e64215  recovery trial rec3 (so3)   sign-off   +0.225      0         +0.094    n/a        0      1.366       recovery.rst
 9e64215  recovery trial rec6 (so6)   sign-off   +0.184      0         +0.093    n/a        0      1.366       recovery.rst
 9e64215  recovery trial rec8 (so8)   sign-off   +0.181      0         +0.094    n/a        0      1.366       recovery.rst
-298472d  whole sign-off rel15, 1.4   sign-off   +0.181      0         +0.094    2,709      0      1.366       recovery.rst
+298472d  whole sign-off rel15        sign-off   +0.181      0         +0.094    2,709      0      1.366       recovery.rst
+8434a19  recovery trial rec9 (so9)   sign-off   +0.181      0         +0.093    n/a        0      1.366       recovery.rst
+8434a19  whole sign-off rel16, 1.4   sign-off   +0.181      0         +0.093    2,709      0      1.366       recovery.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route
 stage's first global route (the first GRT-9010 line of its log). For rel3, rel5, rel11, rel12 and
-rel13 it is 2,709 tracks on 1,936 gcell edges (rel14's and rel15's release database too); the route stage's later global routes read 2,310 after
+rel13 it is 2,709 tracks on 1,936 gcell edges (rel14's, rel15's and rel16's release database too); the route stage's later global routes read 2,310 after
 repair and antenna diodes and 14 before the last detailed route, and rel11's ECO read 6. Every
 such edge still had free physical tracks, and detailed routing finished without markers. "not
 kept" means that the run's log was not kept, so its figure was not recorded. Cell area is the

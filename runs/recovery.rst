@@ -102,18 +102,19 @@ variation derates are in the SDCs, so both timers apply them.
 
 * Setup: every path through a resized cell, and through every net at its pins, keeps 0.4 ns at
   ss as the stage reads it. That is at least 0.287 ns at sign-off, clear of the worst path
-  (+0.184 ns). Paths within 0.4 ns of each scene's worst are not touched at all. A cell is only
+  (+0.184 ns). Paths within 0.4 ns of the worst of their path group are not touched at all, in
+  every scene: each clock's setup, and the recovery checks, keep their own worst. A cell is only
   tried with 0.8 ns, twice the guard, so that a step that costs up to 0.4 ns still ends at it.
 * Hold: every path through the cell and the nets at its pins keeps 0.2 ns in every scene, the
   worst sign-off hold (+0.094 ns) plus the largest disagreement (0.105 ns). Paths within 0.12 ns
-  of each scene's worst hold are not touched. The nets at the input pins count because of the
+  of the worst hold of their path group, in every scene, are not touched. The nets at the input pins count because of the
   lighter load above.
 * Slew at most 0.8 ns (the SDC's 1.0 ns with the flow's 20% margin) at every load, and load at
   most 90% of the cell's limit, counted with scan_en and scan_mode set free as sign-off counts
   them. A cell that drives a macro or more than 0.1 pF of wire keeps its size, since its net is
   long and a detour of the rerouted net nearly doubled one such wire (net72028, 0.18 to 0.32 pF).
 * A new size must be at least two sites narrower, so that every net that is touched buys area.
-* After the resizing, a scene whose worst path has fallen below its start takes back every
+* After the resizing, a path group whose worst path has fallen below its start takes back every
   resized cell on that path or loading a net of it. In the trial and the release this found
   nothing to take back.
 
@@ -125,26 +126,27 @@ How the layout is changed
 -------------------------
 
 Four rounds take each candidate one size down together, time the design again, and put back each
-cell that broke a guard or a limit. The trial run rec8 (at 9e64215, on rel14's database):
+cell that broke a guard or a limit. The trial run rec9 (at 8434a19, on rel14's database), which
+the release reproduced cell for cell:
 
 =====  =====  =========  =========================================
 Round  Tried  Put back   Note
 =====  =====  =========  =========================================
-1      4,048  2,106      most for the setup guard or a slew limit
-2        674    185
-3        192     66
-4         77     33
+1      3,972  2,096      most for the setup guard or a slew limit
+2        647    186
+3        184     78
+4         64     25
 =====  =====  =========  =========================================
 
-1,939 cells ended smaller (plus a pass that put back 3 for slew with scan_en free), for 8,930 um2.
-The largest groups: 368 ``buf_4`` to ``buf_2``, 270 ``buf_6`` to ``buf_2``, 156 ``fa_2`` to
-``fa_1``, 147 ``buf_6`` to ``buf_4``, 117 ``nand2_2`` to ``nand2_1``. By class, upsized
-synthesized logic gave back 3,493 um2, placement slew buffers 2,736, routing slew buffers 1,190,
-routing antenna buffers 1,107 and the functional ECO's cells 260.
+1,873 cells ended smaller (after a pass that put back 3 for slew with scan_en free), for 8,566
+um2. The largest groups: 350 ``buf_4`` to ``buf_2``, 252 ``buf_6`` to ``buf_2``, 156 ``fa_2`` to
+``fa_1``, 145 ``buf_6`` to ``buf_4``, 117 ``nand2_2`` to ``nand2_1``. By class, upsized
+synthesized logic gave back 3,475 um2, placement slew buffers 2,591, routing slew buffers 1,139,
+routing antenna buffers 1,006 and the functional ECO's cells 259.
 
-Each cell keeps its origin, so nothing moves and no cell is added or removed. The 4,681 nets at
+Each cell keeps its origin, so nothing moves and no cell is added or removed. The 4,568 nets at
 resized cells keep their wires and their global routes, and the detailed router mends the ways
-into the new pins, which rerouted 4,584 nets in part. Antennas are mended by metal bridges and
+into the new pins, which rerouted 4,517 nets in part. Antennas are mended by metal bridges and
 diodes only, so no repeater or load gate joins the logic; none was needed. Fill goes into the gaps,
 and both corners are extracted again. The stage fails on a worst slack that falls before routing,
 on wiring faults, and on any slack below zero or limit missed after extraction. It takes about
@@ -153,53 +155,56 @@ on wiring faults, and on any slack below zero or limit missed after extraction. 
 Release 1.4
 -----------
 
-Release run rel15 (``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 298472d with an
-empty build folder) rebuilt release 1.2's layout, the functional ECO and the recovery.
+Release run rel16 (``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 8434a19 with an
+empty build folder, 118 minutes) rebuilt release 1.2's layout, the functional ECO and the
+recovery. Release 1.4 was first declared at 298472d from run rel15, whose stage kept its windows
+per scene; that run is below under what failed.
 
 * Release 1.2's database: ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable: frozen, rebuilt,
   levels, faults, record``, every figure as in ``rel13`` and ``rel14``.
 * The recovered database: ``SIGNOFF PASS oboe_gmp-recovery: 30 passed; not applicable: rebuilt,
   levels, faults, record``. Frozen 8 of 8 against release 1.3's final DEF with no change (logic,
   placement, clock tree, pins, pin order, outline, met5 and via4). Goals 9 of 9: no cell added,
-  removed or moved, 1,939 resized, 4,584 nets rerouted, cell area 1,365,730 um2 (at most
-  1,374,659) and power 292.845 mW (at most 293.16).
-* The recovery stage gave the same 1,939 cells and 8,929.8 um2 as the trial rec8, in 105 s.
+  removed or moved, 1,873 resized, 4,517 nets rerouted, cell area 1,366,094 um2 (at most
+  1,374,659) and power 292.848 mW (at most 293.16).
+* The recovery stage gave the same 1,873 cells and 8,565.7 um2 as the trial rec9.
 * Project checks on the recovered layout: floorplan and scan 14 of 14 (utilization 54.9%, chains
   1,623 to 1,696), scan flush 16 of 16, clock report PASS, capture crossings PASS (worst crossing
   +0.102 ns at ff, ``scan_en`` settling within 14.143 ns at ss), restart phase 60 ns, four-state
   PASS, residence margin 14 cycles over 2,097 fields, read-to-pin 32 cycles.
-* Afterwards in the same checkout: ``make handoff-check`` PASS, ``make equivalence`` EQUIVALENT
-  six times (the recovered netlist with the patched synthesis among them), ``make bench-cases``
-  12 of 12. The recovered netlist with one ``nand2_1`` (``_067151_``) made a ``nor2_1`` was refused
-  by ``make eqcheck-recovery-final``: ``s8_bytes_q[7]`` of lane 2's transcoder differs, exit 2.
+* Afterwards in the same checkout: ``make handoff-check`` PASS (every figure within 6.4 ps of
+  sign-off), ``make equivalence`` EQUIVALENT six times (the recovered netlist with the patched
+  synthesis among them), ``make bench-cases`` 12 of 12. The recovered netlist with one ``nand2_1``
+  (``_067151_``) made a ``nor2_1`` was refused by ``make eqcheck-recovery-final`` (on rel15's
+  netlist): ``s8_bytes_q[7]`` of lane 2's transcoder differs, exit 2.
 
 =====================================  ===================  ===================  ========
-Figure (sign-off, rel14 and rel15)     Release 1.3          Release 1.4          Change
+Figure (sign-off, rel14 and rel16)     Release 1.3          Release 1.4          Change
 =====================================  ===================  ===================  ========
-Cell area without taps                 1,374,660 um2        1,365,730 um2        -8,930
-Utilization, cells and taps + macros   55.07%               54.94%               -0.13
-Power of the workload, tt              293.161 mW           292.845 mW           -0.316
-  clock network                        52.241               52.255               +0.015
+Cell area without taps                 1,374,660 um2        1,366,094 um2        -8,566
+Utilization, cells and taps + macros   55.07%               54.95%               -0.12
+Power of the workload, tt              293.161 mW           292.848 mW           -0.313
+  clock network                        52.241               52.254               +0.014
   registers                            115.104              115.094              -0.010
-  other cells                          29.314               28.994               -0.320
+  other cells                          29.314               28.998               -0.317
   macros (estimate)                    96.502               96.502               0
 func setup ss / tt / ff                +0.1841 / 2.6268 /   +0.1807 / 2.6304 /   -3.4 /
                                        3.3275 ns            3.3301 ns            +3.6 /
                                                                                  +2.6 ps
-func hold ss / tt / ff                 +0.4188 / 0.1982 /   +0.4187 / 0.1988 /   -0.1 /
-                                       0.0937 ns            0.0940 ns            +0.5 /
-                                                                                 +0.3 ps
-shift and capture setup, D, ss / tt    +15.2568 / 16.9148   +15.2517 / 16.9184   -5.1 /
+func hold ss / tt / ff                 +0.4188 / 0.1982 /   +0.4187 / 0.1965 /   -0.1 /
+                                       0.0937 ns            0.0929 ns            -1.7 /
+                                                                                 -0.9 ps
+shift and capture setup, D, ss / tt    +15.2568 / 16.9148   +15.2641 / 16.9184   +7.3 /
 / ff                                   / 17.5336 ns         / 17.5362 ns         +3.6 /
                                                                                  +2.6 ps
-shift and capture recovery, ss         +14.7936 ns          +14.7902 ns          -3.4 ps
-shift and capture hold ss / tt / ff    +0.3553 / 0.1961 /   +0.3524 / 0.1934 /   -2.9 /
-                                       0.0937 ns            0.0940 ns            -2.7 /
-                                                                                 +0.3 ps
+shift and capture recovery, ss         +14.7936 ns          +14.7905 ns          -3.1 ps
+shift and capture hold ss / tt / ff    +0.3553 / 0.1961 /   +0.3517 / 0.1930 /   -3.7 /
+                                       0.0937 ns            0.0929 ns            -3.1 /
+                                                                                 -0.9 ps
 core_clk insertion, skew, ss           3.634 to 4.002,      3.634 to 4.004,
                                        0.367 ns             0.370 ns
-hclk insertion, skew, ss               2.982 to 3.109,      2.992 to 3.119,
-                                       0.127 ns             0.128 ns
+hclk insertion, skew, ss               2.982 to 3.109,      2.994 to 3.120,
+                                       0.127 ns             0.127 ns
 rx_clk skew, ss, at most               0.135 ns             0.134 ns
 scan_clk insertion, skew, ss           6.488 to 6.976,      6.490 to 6.976,
                                        0.488 ns             0.486 ns
@@ -207,21 +212,17 @@ Clock slew at registers, tt            136.7 ps             136.7 ps
 IR drop                                0.172%               0.172%
 =====================================  ===================  ===================  ========
 
-Every worst slack but one is within 3.6 ps of release 1.3's, from the router moving wires beside
-the mended pins. The exception is the worst setup (D pin) check of shift and capture at ss,
-5.1 ps lower: a new worst path, ``rst_n`` through the reset tree to
-``u_regs.u_core_running_sync.meta_q/D``, which had +15.772 ns in release 1.3 and now has
-+15.252 ns. It lies 0.98 ns above the shift scene's worst (the recovery check at +14.79 ns),
-outside the 0.4 ns window that the stage then kept around each scene's worst, so a reset buffer on
-it was made smaller. The worst setup of that check, +15.257 ns on an SRAM read, itself moved
-+7.3 ps. A window for every path group and check (setup and recovery apart) takes that path out
-of reach, and is the open item of this release.
+Every worst slack is within 3.7 ps of release 1.3's, the largest change being shift hold at ss
+on ``u_regs.mirror_q[858]``. The worst paths are release 1.3's, which no resized cell touches, so
+the changes come from wires beside them that the router moved when it mended the new pins; they
+were not traced wire by wire in this run. Power fell by 0.313 mW, all of it in the logic, since the
+clock network and the registers, which draw 57% of it, are untouched.
 
 What failed on the way
 ----------------------
 
-The trials ran on working versions of the stage before 9e64215 (rec8 is that commit's stage), on
-rel14's database, each followed by ``signoff run --only slack,electrical`` (and ``frozen`` from
+The trials ran on working versions of the stage before 9e64215 (rec8 is that commit's stage, and
+rec9 that of 8434a19), on rel14's database, each followed by ``signoff run --only slack,electrical`` (and ``frozen`` from
 so6), numbered soN after their trial.
 
 * The place-and-route tool's own power recovery (``repair_timing -recover_power 100``) changed no
@@ -249,6 +250,13 @@ so6), numbered soN after their trial.
   sign-off read the shift recovery check on ``g_lane[2].u_parser.u_sync.current_q[2]`` 16.1 ps and
   shift hold at ss 8.1 ps lower (so6). One reset net beside a rerouted net, ``net70189``, gained
   3.6 fF. Keeping the global routes too (rec8, so8) held every worst slack within 3.4 ps.
+* The first release run, rel15 at 298472d, passed sign-off with 1,939 cells and 8,930 um2 back,
+  but the D-pin setup of shift and capture at ss fell 5.1 ps (+15.2568 to +15.2517 ns). A reset
+  buffer on ``rst_n``'s path to ``u_regs.u_core_running_sync.meta_q/D`` went one size down, and
+  that path, +15.772 ns before, became the worst. It lay 0.98 ns above the shift scene's worst,
+  the recovery check at +14.79 ns, and so outside the window that the stage kept around each
+  scene's worst. The windows now go by path group and check (rec9, so9: every worst within 3.7 ps,
+  that path untouched).
 
 Not run here: the testbench on the recovered netlist (the function is the patched synthesis's, which
 equivalence proves), and ATPG.

@@ -17,20 +17,20 @@ oboe_gmp,timed_endpoints,177593
 oboe_gmp,wire_length_um,6.32822e+06
 oboe_gmp-recovery,bench_lane_gbaud,1.25006
 oboe_gmp-recovery,bench_worst_read_to_pin_cycles,32
-oboe_gmp-recovery,cell_area_um2,1.36573e+06
+oboe_gmp-recovery,cell_area_um2,1.36609e+06
 oboe_gmp-recovery,core_area_um2,6.9389e+06
 oboe_gmp-recovery,die_area_um2,6.9984e+06
 oboe_gmp-recovery,die_aspect,1.5
 oboe_gmp-recovery,excepted_endpoints,2582
 oboe_gmp-recovery,exceptions,12
-oboe_gmp-recovery,hold_slack_ns,0.093953
+oboe_gmp-recovery,hold_slack_ns,0.092852
 oboe_gmp-recovery,max_delays_ns,10
 oboe_gmp-recovery,period_ns,10
-oboe_gmp-recovery,power_mw,292.845
-oboe_gmp-recovery,setup_slack_ns,0.180711
+oboe_gmp-recovery,power_mw,292.848
+oboe_gmp-recovery,setup_slack_ns,0.180723
 oboe_gmp-recovery,synth_cells,91678
 oboe_gmp-recovery,timed_endpoints,178909
-oboe_gmp-recovery,wire_length_um,6.53403e+06
+oboe_gmp-recovery,wire_length_um,6.53399e+06
 oboe_gmp-sync,bench_lane_gbaud,1.25006
 oboe_gmp-sync,bench_worst_read_to_pin_cycles,32
 oboe_gmp-sync,cell_area_um2,1.37466e+06

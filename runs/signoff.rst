@@ -347,10 +347,10 @@ then found matching nothing (runs/eco_sync.rst).
   and ``make handoff-check`` PASS (every figure within 6.3 ps, SPEF within 0.01%). The ECO netlist with the hold gate of lane 0 fed the lane reset on both
   inputs (a deliberately broken copy) was refused: the equivalence checker found a difference at the mapping buffer of lane 0 and exited 2, and the target failed.
 
-Release 1.4: rel15
-------------------
+Release 1.4, first declaration: rel15
+-------------------------------------
 
-``rel15``, the release: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+``rel15``, the first release run of 1.4: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
 298472d, with an empty build folder and only HOME, PATH and the kit's and flow's paths in the
 environment, in 120 minutes. It built release 1.2's database from the unchanged RTL and flow, the
 functional ECO on it, the area and power recovery on that (runs/recovery.rst), the hand-off
@@ -367,6 +367,35 @@ one after the other. Release 1.3's database alone was not signed off again.
   area 1,365,730 um2, power 292.845 mW. Electrical 28 of 28, DRC and LVS clean, equivalence with
   the patched synthesis, crossings 12 of 12, mutants 28 of 30 and 17 of 20 as before, coverage
   99.4% and 99.3%. ``--record`` added the configuration's 16 figures to ``runs/signoff.csv``.
+* Project checks on the recovered layout: floorplan and scan 14 of 14 (utilization 54.9%), scan
+  flush 16 of 16, clock report PASS (core_clk 3.634 to 4.004 ns at ss, skew 0.370; scan_clk skew
+  0.486), capture crossings PASS (worst +0.102 ns at ff), restart phase 60 ns, four-state PASS,
+  residence margin 14 cycles, read-to-pin 32 cycles.
+* Afterwards in the same checkout: ``make handoff-check`` PASS (every figure within 6.4 ps of
+  sign-off, SPEF within 0.01%), ``make equivalence`` EQUIVALENT six times, ``make bench-cases``
+  12 of 12.
+
+It was withdrawn as release 1.4 because the D-pin setup of shift and capture at ss fell 5.1 ps,
+over the 5 ps that the recovery may cost (runs/recovery.rst).
+
+Release 1.4: rel16
+------------------
+
+``rel16``, the release: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+8434a19 (the recovery's windows per path group), with an empty build folder and only HOME, PATH
+and the kit's and flow's paths in the environment, in 118 minutes. It built and signed off what
+``rel15`` did.
+
+* Release 1.2's database: ``SIGNOFF PASS oboe_gmp: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record``, every figure release 1.2's.
+* The recovered database: ``SIGNOFF PASS oboe_gmp-recovery: 30 passed; not applicable: rebuilt,
+  levels, faults, record``. Slack 72 of 72: func setup +0.181 ns at ss, hold +0.093 ns at ff;
+  shift and capture setup +15.264 ns and recovery +14.790 ns at ss, hold +0.352 ns at ss. Frozen
+  8 of 8 against release 1.3's final DEF with no change. Goals 9 of 9: none added, removed or
+  moved, 1,873 resized, 4,517 nets rerouted, cell area 1,366,094 um2, power 292.848 mW.
+  Electrical 28 of 28, DRC and LVS clean, equivalence with the patched synthesis, crossings 12 of
+  12, mutants 28 of 30 and 17 of 20 as before, coverage 99.4% and 99.3%. ``--record`` added the
+  configuration's 16 figures to ``runs/signoff.csv``.
 * Project checks on the recovered layout: floorplan and scan 14 of 14 (utilization 54.9%), scan
   flush 16 of 16, clock report PASS (core_clk 3.634 to 4.004 ns at ss, skew 0.370; scan_clk skew
   0.486), capture crossings PASS (worst +0.102 ns at ff), restart phase 60 ns, four-state PASS,
