@@ -14,6 +14,10 @@ FINDING_KINDS = {
 }
 OPEN_VALUE_KINDS = {"x", "z", "undriven", "full_case", "parallel_case"}
 
+# Cell instances and their pins
+CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
 
 def fail(message):
     sys.exit(f"eqcheck_job: {message}")
@@ -91,6 +95,15 @@ def held_inputs(settings, ports):
     return constants
 
 
+def gate_keys(args):
+    keys = []
+    if args.cloned_gates == "allow":
+        keys.append("cloned_gates: allow")
+    if args.clock_gates == "as_enables":
+        keys.append("clock_gates: as_enables")
+    return keys
+
+
 def write_job(args):
     with open(args.design) as text:
         design = json.load(text)
@@ -127,6 +140,7 @@ def write_job(args):
     ]
     if constants:
         lines.append(f"constants: {yaml_map(constants)}")
+    lines += gate_keys(args)
     # With several asynchronous clocks the control rule is off, so glitches and crossings go unchecked
     lines += [
         "control_rule: " + ("off" if len(clocks) > 1 else "on"),
@@ -150,14 +164,13 @@ def write_pair_job(args):
 
     constants = held_inputs(args.constant, ports)
 
-    # Register by register, so the clock tree's copies of the clock gates are allowed by name
     lines = [
         f"input_paths: {yaml_list([args.golden, args.netlist])}",
         f"verilog_design1_top: {args.top}",
         f"verilog_design2_top: {args.top}",
         f"liberty_files: {yaml_list(args.liberty)}",
         "registers: paired",
-        "cloned_gates: allow",
+        *gate_keys(args),
         f"clock: {yaml_list(clocks)}",
         "control_rule: " + ("off" if len(clocks) > 1 else "on"),
         f"threads: {args.threads}",
@@ -206,13 +219,11 @@ def remove_lockups(args):
     net must reach nothing but scan data pins, through buffers at most."""
     with open(args.netlist) as text:
         netlist = text.read()
-    cell = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\n", re.S | re.M)
-    pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
     loads = {}
     lockups = []
-    for match in cell.finditer(netlist):
+    for match in CELL.finditer(netlist):
         master, name = match.group(1), match.group(2).strip()
-        pins = {p: n.strip() for p, n in pin.findall(match.group(3))}
+        pins = {p: n.strip() for p, n in PIN.findall(match.group(3))}
         for p, n in pins.items():
             if p not in ("X", "Y", "Q", "Q_N"):
                 loads.setdefault(n, []).append((master, p, pins.get("X")))
@@ -241,6 +252,32 @@ def remove_lockups(args):
     with open(args.output, "w") as text:
         text.write(netlist)
     print(f"eqcheck_job: {args.output}: {args.netlist} without {len(lockups)} lockup latches")
+
+
+def misconnect_gate(args):
+    """A netlist that the checks must reject: the first clock gate that has a partner on the same
+    clock but another enable takes that partner's enable."""
+    with open(args.netlist) as text:
+        netlist = text.read()
+    gates = []
+    for match in CELL.finditer(netlist):
+        name = match.group(2).strip()
+        if fnmatch.fnmatchcase(match.group(1), args.cell) and fnmatch.fnmatchcase(name, args.instance):
+            gates.append((match, name, {p: n.strip() for p, n in PIN.findall(match.group(3))}))
+
+    for match, name, pins in gates:
+        partner = next((other for other in gates if other[2]["CLK"] == pins["CLK"]
+                        and other[2]["GATE"] != pins["GATE"]), None)
+        if partner:
+            break
+    else:
+        fail(f"no two gates of {args.cell} share a clock with different enables in {args.netlist}")
+    enable = partner[2]["GATE"] + (" " if partner[2]["GATE"].startswith("\\") else "")
+    text = PIN.sub(lambda pin: f".GATE({enable})" if pin.group(1) == "GATE" else pin.group(0), match.group(0))
+    with open(args.output, "w") as output:
+        output.write(netlist[:match.start()] + text + netlist[match.end():])
+    print(f"eqcheck_job: {args.output}: {name} takes the enable {partner[2]['GATE']} of {partner[1]}"
+          f" instead of {pins['GATE']}")
 
 
 def physical_instances(netlist, patterns):
@@ -307,6 +344,8 @@ def main():
     job.add_argument("--hints", action="append", default=[])
     job.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
     job.add_argument("--reset-cycles", type=int, default=2)
+    job.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells")
+    job.add_argument("--cloned-gates", choices=["refuse", "allow"], default="refuse")
     job.add_argument("--threads", type=int, default=4)
     job.add_argument("--budget", type=int, required=True, help="wall seconds")
     job.add_argument("--report", required=True)
@@ -321,6 +360,9 @@ def main():
     pair.add_argument("--netlist", required=True)
     pair.add_argument("--liberty", action="append", required=True)
     pair.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
+    pair.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells")
+    pair.add_argument("--cloned-gates", choices=["refuse", "allow"], default="allow",
+                      help="allow for the clock trees' copies of gates")
     pair.add_argument("--threads", type=int, default=4)
     pair.add_argument("--budget", type=int, required=True, help="wall seconds")
     pair.add_argument("--report", required=True)
@@ -335,11 +377,19 @@ def main():
     strip.add_argument("output")
     strip.set_defaults(run=remove_port)
 
+
     lockups = commands.add_parser("remove-lockups", help="copy a netlist without its scan lockup latches")
     lockups.add_argument("--pattern", required=True, help="instance names, * for any word characters")
     lockups.add_argument("netlist")
     lockups.add_argument("output")
     lockups.set_defaults(run=remove_lockups)
+
+    misconnect = commands.add_parser("misconnect-gate", help="copy a netlist with one clock gate on another enable")
+    misconnect.add_argument("--cell", required=True, help="the clock gate cell")
+    misconnect.add_argument("--instance", default="*", help="gates that may be changed")
+    misconnect.add_argument("netlist")
+    misconnect.add_argument("output")
+    misconnect.set_defaults(run=misconnect_gate)
 
     check = commands.add_parser("verdict", help="pass only on a proof")
     check.add_argument("--exit-status", type=int, required=True)

@@ -92,16 +92,20 @@ else
 	$(call eqcheck_run,final,--golden-netlist final/placed.v)
 endif
 
-# Netlist of the placed design, from its DEF
+# Netlist of a placed design, from the DEF that is the first prerequisite
 DEF_READER := openroad
 
-$(EQCHECK_PLACED_NETLIST): $(BUILD)/place/$(TOP).def $(SRAM_LEFS)
+define eqcheck_def_netlist
 	@mkdir -p $(@D)
 	printf '%s\n' "read_lef $(TECH_LEF)" "read_lef $(CELL_LEF)" $(SRAM_LEFS:%="read_lef %") \
-		"read_def $(BUILD)/place/$(TOP).def" "write_verilog $@.new" > $(@D)/placed.tcl
-	$(DEF_READER) -exit -no_init -no_splash $(@D)/placed.tcl > $(@D)/placed.log 2>&1 \
-		|| { tail -20 $(@D)/placed.log; exit 1; }
+		"read_def $<" "write_verilog $@.new" > $(basename $@).tcl
+	$(DEF_READER) -exit -no_init -no_splash $(basename $@).tcl > $(basename $@).log 2>&1 \
+		|| { tail -20 $(basename $@).log; exit 1; }
 	mv $@.new $@
+endef
+
+$(EQCHECK_PLACED_NETLIST): $(BUILD)/place/$(TOP).def $(SRAM_LEFS)
+	$(eqcheck_def_netlist)
 
 # Functional ECO (eco/sync.mk): the patched RTL's synthesis against the patched RTL, then the ECO's
 # netlist against that synthesis, register by register with scan shift off. The patched netlist has
@@ -152,3 +156,70 @@ eqcheck-recovery-final: eqcheck-sync-synth $(RECOVERY_FINAL)/$(TOP).v
 		--constant scan_en=0 --constant scan_mode=0 --threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) \
 		--report recovery_final/report.json --log recovery_final/eqcheck.log -o recovery_final/job.yaml
 	$(call eqcheck_run,recovery_final,--golden-netlist recovery_final/patched.v)
+
+# Release 2.0 (gated.mk). The gated synthesis is proved against the patched RTL directly, with the
+# patched synthesis's stages as hints, which took under a minute. Scan_en is held low because it opens
+# the new gates, while the enable flops that they replace still hold.
+GATED_BUILD ?= build/gated
+GATED_FINAL ?= $(GATED_BUILD)/final
+EQCHECK_GATED_SYNTH_NETLIST := $(GATED_BUILD)/synth/$(TOP).v
+EQCHECK_GATED_PLACED_NETLIST := $(EQCHECK_DIR)/netlists/gated_placed.v
+EQCHECK_GATED_FINAL_NETLIST ?= $(wildcard $(GATED_FINAL)/$(TOP).v)
+EQCHECK_GATED_LAYOUT = $(or $(EQCHECK_GATED_FINAL_NETLIST),$(EQCHECK_GATED_PLACED_NETLIST))
+
+.PHONY: equivalence-gated eqcheck-gated-synth eqcheck-gated-final eqcheck-gated-bad
+equivalence-gated: eqcheck-gated-synth eqcheck-gated-final
+
+eqcheck-gated-synth: $(EQCHECK_GATED_SYNTH_NETLIST)
+	@rm -rf $(EQCHECK_DIR)/gated_synth
+	@mkdir -p $(EQCHECK_DIR)/gated_synth
+	@echo "eqcheck-gated-synth: $(EQCHECK_DIR)/gated_synth"
+	cp $(EQCHECK_GATED_SYNTH_NETLIST) $(EQCHECK_DIR)/gated_synth/netlist.v
+	cp -r $(BUILD)/sync_synth/stages $(EQCHECK_DIR)/gated_synth/stages
+	$(call eqcheck_ref,gated_synth,,$(SYNC_EQCHECK_RTL))
+	cd $(EQCHECK_DIR) && $(EQCHECK_JOB) job --design $(CURDIR)/$(SYNC_SRC)/design.json --top $(TOP) \
+		--reference gated_synth/reference.v --findings gated_synth/findings.txt --netlist gated_synth/netlist.v \
+		--hints gated_synth/stages $(EQCHECK_LIBS:%=--liberty %) --constant scan_en=0 --clock-gates as_enables \
+		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) \
+		--report gated_synth/report.json --log gated_synth/eqcheck.log -o gated_synth/job.yaml
+	$(call eqcheck_run,gated_synth,)
+
+# The gated layout against the gated synthesis, register by register with scan shift off, as for the
+# recovery. The placed netlist stands in until the final one exists. The copies of the RTL's gates that
+# the clock trees make pass as enables of their own flops, so cloned gates stay refused.
+eqcheck-gated-final: eqcheck-gated-synth $(EQCHECK_GATED_LAYOUT)
+	@rm -rf $(EQCHECK_DIR)/gated_final
+	@mkdir -p $(EQCHECK_DIR)/gated_final
+	@echo "eqcheck-gated-final: $(EQCHECK_DIR)/gated_final, $(EQCHECK_GATED_LAYOUT)"
+	$(EQCHECK_JOB) remove-port --top $(TOP) --port scan_out $(EQCHECK_DIR)/gated_synth/netlist.v \
+		$(EQCHECK_DIR)/gated_final/gated.v
+	$(EQCHECK_JOB) remove-port --top $(TOP) --port scan_out $(EQCHECK_GATED_LAYOUT) $(EQCHECK_DIR)/gated_final/scan.v
+	$(EQCHECK_JOB) remove-lockups --pattern 'scan_lockup_*' $(EQCHECK_DIR)/gated_final/scan.v \
+		$(EQCHECK_DIR)/gated_final/netlist.v
+	cd $(EQCHECK_DIR) && $(EQCHECK_JOB) pair --design $(CURDIR)/$(SYNC_SRC)/design.json --top $(TOP) \
+		--golden gated_final/gated.v --netlist gated_final/netlist.v $(EQCHECK_LIBS:%=--liberty %) \
+		--constant scan_en=0 --constant scan_mode=0 --clock-gates as_enables --cloned-gates refuse \
+		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) \
+		--report gated_final/report.json --log gated_final/eqcheck.log -o gated_final/job.yaml
+	$(call eqcheck_run,gated_final,--golden-netlist gated_final/gated.v)
+
+# The check of the gated layout must reject a copy in which one gate takes another bank's enable.
+# The direct check of the synthesis is left out here, because on such a copy it ends without an
+# answer (exit 2) only when its budget runs out.
+EQCHECK_GATE_CELL := sky130_fd_sc_hd__sdlclkp_*
+
+eqcheck-gated-bad: eqcheck-gated-final
+	@rm -rf $(EQCHECK_DIR)/gated_bad
+	@mkdir -p $(EQCHECK_DIR)/gated_bad
+	$(EQCHECK_JOB) misconnect-gate --cell '$(EQCHECK_GATE_CELL)' --instance '*_gate[0-9]*' \
+		$(EQCHECK_DIR)/gated_final/netlist.v $(EQCHECK_DIR)/gated_bad/netlist.v
+	sed -E 's#gated_final/(netlist\.v|report\.json|eqcheck\.log)#gated_bad/\1#' $(EQCHECK_DIR)/gated_final/job.yaml \
+		> $(EQCHECK_DIR)/gated_bad/job.yaml
+	@cd $(EQCHECK_DIR) && start=$$(date +%s); \
+	$(EQCHECK) --config gated_bad/job.yaml > gated_bad/eqcheck.out 2>&1; status=$$?; \
+	echo "eqcheck-gated_bad $$(( $$(date +%s) - start )) s, exit $$status" | tee gated_bad/time.txt; \
+	grep -v 'search is at work' gated_bad/eqcheck.out | grep -m3 'suspect\|Verdict'; \
+	test $$status -eq 1
+
+$(EQCHECK_GATED_PLACED_NETLIST): $(GATED_BUILD)/place/$(TOP).def $(SRAM_LEFS)
+	$(eqcheck_def_netlist)
