@@ -42,18 +42,33 @@ HANDOFF := $(BUILD)/handoff
 
 export CELL_LIB_FAST CELL_LIB_TYPICAL RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN SHIFT_SDC
 
+# Settings that release 2.0 changes (gated.mk); these defaults are release 1.x's. The supply nets are named
+# by the power grid and the hand-off. Clock gates with at most LEAF_GATE_SINKS clock pins behind them are
+# sinks of the clock trees where they stand; larger ones get a copy at each tap region with a tree of
+# its own. CLOCK_GATE_REGROUP=1 gives the gates of a bank compact groups of its flops after global
+# placement (flow/gate_regroup.tcl).
+SUPPLY_POWER ?= VDD
+SUPPLY_GROUND ?= VSS
+LEAF_GATE_SINKS ?= 0
+CLOCK_GATE_REGROUP ?= 0
+export SUPPLY_POWER SUPPLY_GROUND LEAF_GATE_SINKS CLOCK_GATE_REGROUP
+
 # Scan hooks, sourced by the floorplan and placement stages when they exist
 SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 export SCAN_CHAIN_REPORT := $(BUILD)/scan_chains.txt
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEFS)
+ifneq ($(CLOCK_GATE),)
+SYNTH_INPUTS := $(GATED_SOURCE) scripts/gate_netlist $(SRAM_LIBS) $(SRAM_LEFS)
+endif
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(TOP).v flow/load.tcl flow/floorplan.tcl $(FUNC_SDC) $(SCAN_SWAP)
 PDN_INPUTS := $(BUILD)/floorplan/$(TOP).odb flow/load.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_INPUTS := $(BUILD)/pdn/$(TOP).odb flow/load.tcl flow/place.tcl $(FUNC_SDC) $(SCAN_STITCH)
+PLACE_INPUTS := $(BUILD)/pdn/$(TOP).odb flow/load.tcl flow/place.tcl flow/gate_regroup.tcl $(FUNC_SDC) $(SCAN_STITCH)
 REPORT_INPUTS := $(BUILD)/place/$(TOP).odb flow/load.tcl flow/report.tcl $(FUNC_SDC)
 PICTURE_INPUTS := $(BUILD)/place/$(TOP).def flow/picture.tcl
-CTS_INPUTS := $(BUILD)/place/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS := $(BUILD)/place/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/cts.tcl flow/clock_trunk.tcl \
+	flow/clock_balance.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/route.tcl $(FUNC_SDC) \
 	$(SHIFT_SDC)
 ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/eco.tcl $(FUNC_SDC) \
@@ -65,12 +80,20 @@ FINAL_PICTURE_INPUTS := $(FINAL)/$(TOP).def flow/final_picture.tcl
 # Settings that reach a stage by the environment count as its inputs too
 SETTINGS := $(TOP) $(PLATFORM_DIR) $(CELL_LIB_SLOW) $(DONT_USE_CELLS)
 SETTINGS_synth := $(SETTINGS) $(RTL_PARAMETERS)
+ifneq ($(CLOCK_GATE),)
+SETTINGS_synth := $(SETTINGS) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(subst ',,$(CLOCK_GATE_EXCEPT))
+endif
+SETTINGS_pdn := $(SETTINGS) $(SUPPLY_POWER) $(SUPPLY_GROUND)
 SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY)
-SETTINGS_cts := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX)
+ifneq ($(CLOCK_GATE),)
+SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY) $(CLOCK_GATE_REGROUP)
+endif
+SETTINGS_cts := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(LEAF_GATE_SINKS)
 SETTINGS_route := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_MIN)
 SETTINGS_eco := $(SETTINGS_route)
 SETTINGS_gds := $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS)
-SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN)
+SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN) \
+	$(SUPPLY_POWER) $(SUPPLY_GROUND)
 
 # Stages, each reading the database that the one before saved:
 #   synth      netlist at the mission clock
@@ -155,9 +178,18 @@ $(BUILD)/views/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+ifeq ($(CLOCK_GATE),)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sum
 	$(call stage,synth,$(SYNTH_RUN) $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES))
 	@cat $(BUILD)/synth/summary.rpt
+else
+# Release 2.0: release 1.3's patched synthesis with clock gates on its enable banks (gated.mk)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sum
+	$(call stage,synth,scripts/gate_netlist $(GATED_SOURCE) --out $@ --banks $(BUILD)/synth/banks.tsv \
+		--gate-cell $(CLOCK_GATE) --test-enable scan_en --least $(word 1,$(subst :, ,$(CLOCK_GATE_BITS))) \
+		--most $(word 2,$(subst :, ,$(CLOCK_GATE_BITS))) --except $(CLOCK_GATE_EXCEPT))
+	@cat $(BUILD)/synth/synth.log
+endif
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan.sum
 	$(call stage,floorplan,FLOW_INPUT=$(BUILD)/synth/$(TOP).v FLOW_OUTPUT=$(BUILD)/floorplan/$(TOP) \
@@ -180,6 +212,17 @@ $(BUILD)/report/timing.rpt: $(BUILD)/report.sum
 
 $(BUILD)/place.png: $(BUILD)/picture.sum
 	$(call stage,picture,FLOW_INPUT=$(BUILD)/place/$(TOP).def FLOW_OUTPUT=$@ $(VIEWER_RUN) flow/picture.tcl)
+
+# Enable screen of the clock gates at placement (release 2.0): every gate's enable needs its gate's
+# lead on the registers, GATE_LEAD at the slow corner, on top of its setup slack with ideal clocks
+GATE_LEAD := 0.85
+$(BUILD)/screen.sum: $(BUILD)/place/$(TOP).odb flow/load.tcl flow/gate_screen.tcl $(FUNC_SDC) tools/tools.mk
+SETTINGS_screen := $(SETTINGS) $(GATE_LEAD)
+
+$(BUILD)/screen/gates.txt: $(BUILD)/screen.sum
+	$(call stage,screen,GATE_LEAD=$(GATE_LEAD) FLOW_INPUT=$(BUILD)/place/$(TOP).odb FLOW_OUTPUT=$@ \
+		$(PNR_RUN) flow/gate_screen.tcl)
+	@grep '^gate screen' $(BUILD)/screen/screen.log
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts.sum
 	$(call stage,cts,FLOW_INPUT=$(BUILD)/place/$(TOP).odb FLOW_OUTPUT=$(BUILD)/cts/$(TOP) $(PNR_RUN) flow/cts.tcl)
@@ -207,6 +250,9 @@ $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 include eco/sync.mk
 include eco/recovery.mk
 
+# Release 2.0's base layout with clock gates, in a build folder of its own
+include gated.mk
+
 # Hand-off views: each corner's SPEF and Liberty in sessions of their own, so no corner's delays leak into
 # another's. The SPEF comes from the extraction that sign-off makes, which finds about 8% less wire
 # capacitance than the layout tool's own. The LEF and the netlist with supplies come with the typical corner.
@@ -215,6 +261,10 @@ include tools/handoff.mk
 # The views are release 1.4's: the layout after the functional ECO and the recovery
 HANDOFF_DB := $(BUILD)/recovery_layout/$(TOP).odb
 HANDOFF_FINAL := $(RECOVERY_FINAL)
+ifneq ($(CLOCK_GATE),)
+HANDOFF_DB := $(BUILD)/eco/$(TOP).odb
+HANDOFF_FINAL := $(FINAL)
+endif
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift capture

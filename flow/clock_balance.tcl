@@ -5,6 +5,9 @@ proc pin_arrival {pin clock scene} {
     if {![regexp "\\($clock \\^\\) \[rf\] (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "clock balance: no arrival of $clock at $pin"
     }
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "clock balance: arrival of $clock at $pin unread: $text"
+    }
     expr {($early + $late) / 2}
 }
 
@@ -106,13 +109,16 @@ proc mux_clocks {} {
 proc clock_regions {} {
     set core {}
     set fabric {}
+    set lanes {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[string match core_clk_tap_* $name]} {
             lappend core $name A X
-        } elseif {$name eq "hclk_tap"} {
+        } elseif {$name in {hclk_tap hclk_gate_tap}} {
             lappend fabric $name A X
-        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+        } elseif {[regexp {^(rx_clk_\d+)_(gate_)?tap$} $name -> lane_clock]} {
+            dict lappend lanes $lane_clock $name A X
+        } elseif {[$inst findITerm GCLK] ne "NULL" && ![leaf_gate $inst]} {
             if {[catch {pin_arrival $name/CLK core_clk func_slow}]} {
                 lappend fabric $name CLK GCLK
             } else {
@@ -120,5 +126,5 @@ proc clock_regions {} {
             }
         }
     }
-    dict create core_clk $core hclk $fabric
+    dict merge [dict create core_clk $core hclk $fabric] $lanes
 }

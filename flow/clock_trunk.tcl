@@ -104,6 +104,27 @@ proc input_of {inst} {
     }
 }
 
+# A small clock gate is a sink of the tree where it stands, in a leaf buffer's place, and drives its
+# registers straight. They are listed before the trunk copies the larger gates into every region.
+set leaf_gate_names {}
+foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [[$gclk getNet] getITerms] {
+        incr sinks [expr {![$iterm isOutputSignal]}]
+    }
+    if {$sinks <= $::env(LEAF_GATE_SINKS)} {
+        dict set leaf_gate_names [$inst getName] 1
+    }
+}
+
+proc leaf_gate {inst} {
+    dict exists $::leaf_gate_names [$inst getName]
+}
+
 # Sinks of the root: register and SRAM clock pins, and the clock gates
 set clock_mux {}
 foreach iterm [[$clock_port getNet] getITerms] {
@@ -116,7 +137,8 @@ foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
     }
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL"
+            && ![leaf_gate [$iterm getInst]]} {
         lappend gates [$iterm getInst]
     } else {
         lappend sinks $iterm
@@ -149,17 +171,52 @@ foreach iterm $sinks {
 # Taps: a region with many sinks is cut by x into parts of at most most_sinks, each with a tap at
 # the centre of its sinks, so the trees below the taps stay shallow
 set tap_cell sky130_fd_sc_hd__clkbuf_16
+
+# Pins are halved across the longer side of their box until a group has at most most of them
+# within span um
+proc compact_groups {pins most span} {
+    if {![llength $pins]} {
+        return {}
+    }
+    set xs [lmap iterm $pins { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $pins { lindex [pin_centre $iterm] 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= 1 || ([llength $pins] <= $most && max($width, $height) <= $span)} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -command [list apply {{axis a b} {
+        expr {[lindex [pin_centre $a] $axis] < [lindex [pin_centre $b] $axis] ? -1 : 1}
+    }} $axis] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    concat [compact_groups [lrange $sorted 0 $half-1] $most $span] [compact_groups [lrange $sorted $half end] $most $span]
+}
+
+proc centre_of {pins} {
+    set xs [lmap iterm $pins { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $pins { lindex [pin_centre $iterm] 1 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
 set most_sinks 900
+set most_gates 16
+set gate_span 150.0
+set most_gate_taps 6
+set gate_tap_span 400.0
 unset_dont_touch [get_cells scan_lockup_*]
 set trunk_cells {}
 set tap_cells {}
 set tap_nets {}
 set branch_loads {}
+set gate_branch_loads {}
 set index 0
 foreach key [lsort -real -index 0 [lsort -real -index 1 [dict keys $tap_loads]]] {
     set loads {}
+    set leaf_gates {}
     foreach iterm [dict get $tap_loads $key] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[leaf_gate [$iterm getInst]]} {
+            lappend leaf_gates $iterm
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
             # An SRAM clock pin gets a tap of its own beside it, so it is balanced with the registers
             set inst [stage $tap_cell core_clk_tap_$index {*}[pin_centre $iterm] [list $iterm]]
             lappend trunk_cells [$inst getName]
@@ -174,7 +231,7 @@ foreach key [lsort -real -index 0 [lsort -real -index 1 [dict keys $tap_loads]]]
         expr {[lindex [pin_centre $a] 0] < [lindex [pin_centre $b] 0] ? -1 : 1}
     }}} $loads]
     set parts [expr {([llength $loads] + $most_sinks - 1) / $most_sinks}]
-    set size [expr {([llength $loads] + $parts - 1) / $parts}]
+    set size [expr {$parts ? ([llength $loads] + $parts - 1) / $parts : 0}]
     for {set part 0} {$part < $parts} {incr part} {
         set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
         set xs [lmap iterm $group { lindex [pin_centre $iterm] 0 }]
@@ -187,6 +244,18 @@ foreach key [lsort -real -index 0 [lsort -real -index 1 [dict keys $tap_loads]]]
         dict lappend branch_loads $key [input_of $inst]
         lappend tap_nets core_clk_tap_${index}_net
         puts [format "clock trunk: tap %2d of the region at %6.0f %6.0f um, %5d sinks" $index {*}$key [llength $group]]
+        incr index
+    }
+
+    # The region's small gates get taps of their own, each over a compact group of them that it
+    # drives straight. The tree builder would even the gates' clock pins out with the registers', so
+    # it builds nothing below these taps, and the gate's delay stands where a tree would be.
+    foreach group [compact_groups $leaf_gates $most_gates $gate_span] {
+        set inst [stage $tap_cell core_clk_tap_$index {*}[centre_of $group] $group]
+        lappend trunk_cells [$inst getName]
+        dict lappend tap_cells $key [$inst getName]
+        dict lappend gate_branch_loads $key [input_of $inst]
+        puts [format "clock trunk: tap %2d of the region at %6.0f %6.0f um, %5d gates" $index {*}$key [llength $group]]
         incr index
     }
 }
@@ -237,11 +306,33 @@ foreach gate $gates {
 set middle [lindex $channel_y [expr {[llength $channel_y] / 2}]]
 set spine_loads {upper {} lower {}}
 set index 0
+# A region's gate taps have repeaters of their own beside the registers' one, on the same driver, each
+# for a compact group of them, so that they load neither the registers' branch nor the spine.
+dict for {key loads} $gate_branch_loads {
+    if {![dict exists $branch_loads $key]} {
+        dict set branch_loads $key {}
+    }
+}
 dict for {key loads} $branch_loads {
     lassign $key tap_x line
-    set repeater [stage sky130_fd_sc_hd__clkbuf_16 core_clk_repeater_$index [expr {($tap_x + $trunk_x) / 2}] $line $loads]
-    set driver [stage sky130_fd_sc_hd__clkinv_8 core_clk_branch_$index $trunk_x $line [list [input_of $repeater]]]
-    lappend trunk_cells [$repeater getName] [$driver getName]
+    set repeaters {}
+    if {[llength $loads]} {
+        lappend repeaters [stage sky130_fd_sc_hd__clkbuf_16 core_clk_repeater_$index [expr {($tap_x + $trunk_x) / 2}] \
+            $line $loads]
+    }
+    if {[dict exists $gate_branch_loads $key]} {
+        set part 0
+        foreach group [compact_groups [dict get $gate_branch_loads $key] $most_gate_taps $gate_tap_span] {
+            lassign [centre_of $group] x y
+            lappend repeaters [stage sky130_fd_sc_hd__clkbuf_16 core_clk_gate_repeater_${index}_$part \
+                [expr {($x + $trunk_x) / 2}] [expr {($y + $line) / 2}] $group]
+            incr part
+        }
+    }
+    set driver [stage sky130_fd_sc_hd__clkinv_8 core_clk_branch_$index $trunk_x $line [lmap repeater $repeaters {
+        input_of $repeater
+    }]]
+    lappend trunk_cells {*}[lmap repeater $repeaters { $repeater getName }] [$driver getName]
     dict lappend spine_loads [expr {$line > $middle ? "upper" : "lower"}] [input_of $driver]
     incr index
 }

@@ -45,6 +45,14 @@ set_extraction_rules_file $::env(RC_RULES_MAX)
 # trees are built from their muxes. Trunks go on met3 and met4, whose resistance is a sixth of
 # met1's and met2's.
 source flow/clock_trunk.tcl
+source flow/clock_balance.tcl
+
+proc centred_stage {name loads} {
+    set xs [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]
+    stage sky130_fd_sc_hd__clkbuf_16 $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $loads
+}
 
 foreach inst $clock_muxes {
     if {[[[$inst findITerm A0] getNet] getName] eq "hclk"} {
@@ -53,34 +61,68 @@ foreach inst $clock_muxes {
 }
 set hclk_loads {}
 set hclk_gates {}
+set hclk_leaf_gates {}
 foreach iterm [$hclk_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
     }
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    if {[leaf_gate [$iterm getInst]]} {
+        lappend hclk_leaf_gates $iterm
+    } elseif {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
         lappend hclk_gates [[$iterm getInst] getName]
     } else {
         lappend hclk_loads $iterm
     }
 }
-set xs [lmap iterm $hclk_loads { lindex [pin_centre $iterm] 0 }]
-set ys [lmap iterm $hclk_loads { lindex [pin_centre $iterm] 1 }]
-stage sky130_fd_sc_hd__clkbuf_16 hclk_tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $hclk_loads
+centred_stage hclk_tap $hclk_loads
+set clock_nets [concat $tap_nets $gate_nets hclk_tap_net]
+if {[llength $hclk_leaf_gates]} {
+    centred_stage hclk_gate_tap $hclk_leaf_gates
+    lappend clock_nets hclk_gate_tap_net
+}
+
+# The rx trees start at their muxes. Where a lane has small gates, its registers and its gates
+# get a tap each, so that the two branches can be balanced like core_clk's.
+set mux_nets {}
+foreach inst $clock_muxes {
+    if {$inst eq $clock_mux} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    lappend mux_nets [$net getName]
+    if {[[[$inst findITerm A0] getNet] getName] eq "hclk"} {
+        continue
+    }
+    set registers {}
+    set leaf_gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        } elseif {[leaf_gate [$iterm getInst]]} {
+            lappend leaf_gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $leaf_gates]} {
+        continue
+    }
+    set clock [dict get [mux_clocks] [$inst getName]]
+    unset_dont_touch [get_cells scan_lockup_*]
+    centred_stage ${clock}_tap $registers
+    centred_stage ${clock}_gate_tap $leaf_gates
+    set_dont_touch [get_cells scan_lockup_*]
+    lappend mux_nets ${clock}_tap_net ${clock}_gate_tap_net
+}
 detailed_placement
 
-set clock_nets [concat $tap_nets $gate_nets hclk_tap_net]
 foreach inst [$block getInsts] {
     set gclk [$inst findITerm GCLK]
-    if {$gclk ne "NULL" && [[$gclk getNet] getName] ni $clock_nets} {
+    if {$gclk ne "NULL" && ![leaf_gate $inst] && [[$gclk getNet] getName] ni $clock_nets} {
         lappend clock_nets [[$gclk getNet] getName]
     }
 }
-foreach inst $clock_muxes {
-    if {$inst ne $clock_mux} {
-        lappend clock_nets [[[$inst findITerm X] getNet] getName]
-    }
-}
+lappend clock_nets {*}$mux_nets
 # A slew aim of 0.25 ns at the registers at the slow corner, against the default 0.18 ns, lets a leaf
 # drive more of them, so the trees below the taps are a level shallower. An aim of 0.35 ns gave 176 ps
 # at the typical corner, over sign-off's 150 ps (runs/clock_tree.rst).
@@ -90,7 +132,6 @@ clock_tree_synthesis -clk_nets $clock_nets -max_skew 0.3 -max_slew 0.25 -apply_n
 # The regions' own trees differ in depth with their sinks, so each tap or gate that is more than
 # 0.25 ns early gets delay cells in front of it (flow/clock_balance.tcl). A delay gate there takes
 # about 0.9 ns at the slow corner and a clkbuf_2 about 0.2 ns.
-source flow/clock_balance.tcl
 dict for {clock regions} [clock_regions] {
     set samples [region_samples $regions]
     for {set round 0} {$round < 8} {incr round} {

@@ -40,7 +40,7 @@ if {$corner eq "tt_025C_1v80"} {
         }
     }
     close $channel
-    foreach {net use} {VDD POWER VSS GROUND} {
+    foreach {net use} [list $::env(SUPPLY_POWER) POWER $::env(SUPPLY_GROUND) GROUND] {
         if {![dict exists $supplies $net met5] || [dict get $supplies $net use] ne $use} {
             error "handoff: $output.lef has no met5 $use pin $net"
         }

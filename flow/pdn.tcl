@@ -5,14 +5,16 @@ source flow/load.tcl
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 10 -halo_width_y 10
 
 # Supplies
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VDD -pin_pattern {^vccd1$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-add_global_connection -net VSS -pin_pattern {^vssd1$}
+set power $::env(SUPPLY_POWER)
+set ground $::env(SUPPLY_GROUND)
+add_global_connection -net $power -pin_pattern {^VPWR$} -power
+add_global_connection -net $power -pin_pattern {^VPB$}
+add_global_connection -net $power -pin_pattern {^vccd1$}
+add_global_connection -net $ground -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground -pin_pattern {^VNB$}
+add_global_connection -net $ground -pin_pattern {^vssd1$}
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name CORE -power $power -ground $ground
 
 # Core grid: rails, met4 straps down, met5 straps across the die and over every macro.
 # The grid is fed only at the west and east edges, so the met5 straps are this heavy to hold the static
@@ -35,7 +37,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set pin_length [ord::microns_to_dbu 4.0]
 set met5 [[ord::get_db_tech] findLayer met5]
-foreach {net_name use} {VDD POWER VSS GROUND} {
+foreach {net_name use} [list $power POWER $ground GROUND] {
     set net [$block findNet $net_name]
     set bterm [odb::dbBTerm_create $net $net_name]
     $bterm setSigType $use
@@ -56,8 +58,8 @@ foreach {net_name use} {VDD POWER VSS GROUND} {
     }
 }
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_power_grid -net $power
+check_power_grid -net $ground
 
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

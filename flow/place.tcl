@@ -6,6 +6,11 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 # clocks; it is left out, and the repairs after the tree buffer only the paths that need it.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
+# Release 2.0's clock gates take compact groups of their banks' flops
+if {$::env(CLOCK_GATE_REGROUP)} {
+    source flow/gate_regroup.tcl
+}
+
 # Scan chains are stitched here, by location, once the flops have their places
 if {[file exists flow/scan_stitch.tcl]} {
     source flow/scan_stitch.tcl
