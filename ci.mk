@@ -2,7 +2,8 @@
 # recovery (eco/recovery.mk) on release 1.3's functional ECO (eco/sync.mk) of release 1.2's layout.
 # Function and mutants on the patched copy, the flow at full size through detailed routing, the ECO and
 # the recovery, constraints and taps of the placed design, the layout checks that the router's result
-# must pass, the recovery's frozen items, equivalence, and the project's own checks. The goals need the
+# must pass, the recovery's frozen items, equivalence, and the project's own checks, among them that
+# the rebuilt netlists and DEFs equal run rel16's. The goals need the
 # bench's figures and the layout's together, so make signoff checks them. A miss passes only where
 # signoff/pending lists it.
 #
@@ -38,6 +39,7 @@ ci-layout: ci-flow
 		-j $(SIGNOFF_JOBS) --out $(CI)/layout
 
 ci-own: ci-flow
+	$(MAKE) release14-check
 	scripts/own_pending floorplan -- scripts/check_floorplan $(BUILD)/place/$(TOP).def
 	scripts/own_pending floorplan -- scripts/check_floorplan $(RECOVERY_FINAL)/$(TOP).def --chains $(RECOVERY_FINAL)/scan_chains.txt
 	scripts/scan_flush --netlist $(RECOVERY_FINAL)/$(TOP).v --chains $(RECOVERY_FINAL)/scan_chains.txt --work $(CI)/scan_flush
