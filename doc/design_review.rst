@@ -6,7 +6,8 @@ and nothing else. Each finding below came with a failing case, was accepted, and
 plan. Findings R1 to R16 come from the first review, C1 to C6 from a second reading of the
 plan. R17 came from a review of release 1.1 and changed sign-off, not the plan. R18 to R22 came
 from a review of release 1.2 and its plan for code-group synchronization, which release 1.3 adds
-by a functional ECO. The last column names the test or run that covers the case.
+by a functional ECO. R23 to R25 came from a review of the plan for release 2.0, a new base layout
+with clock gates. The last column names the test or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,30 @@ by a functional ECO. The last column names the test or run that covers the case.
      - Bench figures are held to their own limits (read to pin at most 44 cycles, the lane rate)
        and not to release 1.2's values.
      - bench, residence margin check and ``make bench-seeds`` on the patched copy
+   * - R23
+     - The supply names and the gating would have changed release 1.4's own rebuild, since the
+       power grid, the hand-off and synthesis each had one script, and release 1.4's final DEF,
+       which 2.0's frozen check starts from, does not exist in a clean checkout.
+     - high
+     - Every 2.0 setting is a stage setting whose default is release 1.x's value (``SUPPLY_POWER``,
+       ``SUPPLY_GROUND``, ``LEAF_GATE_SINKS``, ``CLOCK_GATE_REGROUP``, ``CLOCK_GATE``), 2.0 has
+       its own targets and build folder (``gated.mk``, ``build/gated``), and the rebuilt DEFs and
+       netlists of release 1.4 are compared by content with run rel16's.
+     - ``make release14-check`` against the digests in ``runs/release_1.4.sha256``
+   * - R24
+     - Nothing compared the edge supply pins that the chip's ring meets, since sign-off's frozen
+       check leaves supply pins out and a renamed net would pass every other check.
+     - high
+     - ``scripts/supply_pins`` compares every supply pin's layer, box, use and direction in 2.0's
+       DEF and LEF with release 1.4's, mapping ``VDD`` to ``vccd1`` and ``VSS`` to ``vssd1``.
+     - ``tests/supply_pins/run`` (a pin moved to the other net and a box shifted by one unit fail),
+       and ``make gated-checks``
+   * - R25
+     - One gate for a wide bank breaks the clock slew limit, and a buffer level below it puts
+       the gate's clock pin about 0.85 ns ahead of its flops, which the enable screen counted as
+       one stage.
+     - medium
+     - Banks are cut into parts of at most 12 flops, each gate takes a compact group of its bank's
+       flops after global placement and drives them with no buffer below it, and every gate's
+       enable must keep a 0.85 ns lead at the first placement.
+     - gate table and enable screen in runs/clock_gating.rst (``flow/gate_screen.tcl``)
