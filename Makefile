@@ -75,6 +75,9 @@ ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl fl
 	$(SHIFT_SDC)
 GDS_INPUTS := $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEFS)
 HANDOFF_INPUTS := $(BUILD)/sync_layout/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ifneq ($(CLOCK_GATE),)
+HANDOFF_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+endif
 FINAL_PICTURE_INPUTS := $(FINAL)/$(TOP).def flow/final_picture.tcl
 
 # Settings that reach a stage by the environment count as its inputs too
