@@ -46,12 +46,15 @@ export CELL_LIB_FAST CELL_LIB_TYPICAL RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN SHI
 # by the power grid and the hand-off. Clock gates with at most LEAF_GATE_SINKS clock pins behind them are
 # sinks of the clock trees where they stand; larger ones get a copy at each tap region with a tree of
 # its own. CLOCK_GATE_REGROUP=1 gives the gates of a bank compact groups of its flops after global
-# placement (flow/gate_regroup.tcl).
+# placement (flow/gate_regroup.tcl). PIN_DEF names a DEF whose signal pins the floorplan copies.
 SUPPLY_POWER ?= VDD
 SUPPLY_GROUND ?= VSS
 LEAF_GATE_SINKS ?= 0
 CLOCK_GATE_REGROUP ?= 0
-export SUPPLY_POWER SUPPLY_GROUND LEAF_GATE_SINKS CLOCK_GATE_REGROUP
+GATE_FLOPS ?= 10
+GATE_SPAN ?= 60
+PIN_DEF ?=
+export SUPPLY_POWER SUPPLY_GROUND LEAF_GATE_SINKS CLOCK_GATE_REGROUP GATE_FLOPS GATE_SPAN PIN_DEF
 
 # Scan hooks, sourced by the floorplan and placement stages when they exist
 SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
@@ -62,7 +65,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEF
 ifneq ($(CLOCK_GATE),)
 SYNTH_INPUTS := $(GATED_SOURCE) scripts/gate_netlist $(SRAM_LIBS) $(SRAM_LEFS)
 endif
-FLOORPLAN_INPUTS := $(BUILD)/synth/$(TOP).v flow/load.tcl flow/floorplan.tcl $(FUNC_SDC) $(SCAN_SWAP)
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(TOP).v flow/load.tcl flow/floorplan.tcl $(FUNC_SDC) $(SCAN_SWAP) $(PIN_DEF)
 PDN_INPUTS := $(BUILD)/floorplan/$(TOP).odb flow/load.tcl flow/pdn.tcl $(FUNC_SDC)
 PLACE_INPUTS := $(BUILD)/pdn/$(TOP).odb flow/load.tcl flow/place.tcl flow/gate_regroup.tcl $(FUNC_SDC) $(SCAN_STITCH)
 REPORT_INPUTS := $(BUILD)/place/$(TOP).odb flow/load.tcl flow/report.tcl $(FUNC_SDC)
@@ -89,7 +92,7 @@ endif
 SETTINGS_pdn := $(SETTINGS) $(SUPPLY_POWER) $(SUPPLY_GROUND)
 SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY)
 ifneq ($(CLOCK_GATE),)
-SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY) $(CLOCK_GATE_REGROUP)
+SETTINGS_place := $(SETTINGS) $(PLACE_DENSITY) $(CLOCK_GATE_REGROUP) $(GATE_FLOPS) $(GATE_SPAN)
 endif
 SETTINGS_cts := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(LEAF_GATE_SINKS)
 SETTINGS_route := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_MIN)

@@ -10,19 +10,21 @@ GATED_FINAL := $(GATED_BUILD)/final
 # sdlclkp_4 drives within the clock slew limit without a buffer (runs/clock_gating.rst).
 # Synchronizer stages and the clock monitors' toggle and history registers sample every edge. The
 # mapping buffers' registers and the AHB read data stand spread along the SRAM pins and the north
-# edge, where a gate's clock net would reach over a millimetre with a slow edge.
+# edge, where a gate's clock net would reach over a millimetre with a slow edge. The rx trees are
+# short trees from their muxes, and the front ends' gates there put scan_clk's skew in shift at
+# 0.784 ns at ss (limit 0.6), so the front ends keep their enables.
 GATED_CELL := sky130_fd_sc_hd__sdlclkp_4
 GATED_BITS := 4:12
-GATED_EXCEPT := *meta_q* *sync_q* *stage_q* *rx_toggle* *history_q* *.u_map_buffer.* u_regs.hrdata_q*
+GATED_EXCEPT := *meta_q* *sync_q* *stage_q* *rx_toggle* *history_q* *.u_map_buffer.* u_regs.hrdata_q* *.u_frontend.*
 GATED_SETTINGS = BUILD=$(GATED_BUILD) THREADS=8 GATED_SOURCE=$(BUILD)/sync_synth/$(TOP).v \
 	CLOCK_GATE=$(GATED_CELL) CLOCK_GATE_BITS=$(GATED_BITS) CLOCK_GATE_EXCEPT="$(foreach p,$(GATED_EXCEPT),'$(p)')" \
-	SUPPLY_POWER=vccd1 SUPPLY_GROUND=vssd1 LEAF_GATE_SINKS=16 CLOCK_GATE_REGROUP=1
+	SUPPLY_POWER=vccd1 SUPPLY_GROUND=vssd1 LEAF_GATE_SINKS=16 CLOCK_GATE_REGROUP=1 PIN_DEF=$(RECOVERY_FINAL)/$(TOP).def
 
 GATED_STAGES := synth floorplan pdn place report picture screen cts route eco gds handoff
 .PHONY: $(GATED_STAGES:%=gated-%) gated gated-checks gated-signoff screen
 gated: gated-screen gated-gds
 
-$(GATED_STAGES:%=gated-%): $(BUILD)/sync_synth/$(TOP).v
+$(GATED_STAGES:%=gated-%): $(BUILD)/sync_synth/$(TOP).v $(RECOVERY_FINAL)/$(TOP).def
 	$(MAKE) --no-print-directory $(GATED_SETTINGS) $(@:gated-%=%)
 
 screen: $(BUILD)/screen/gates.txt

@@ -74,7 +74,9 @@ foreach iterm [$hclk_net getITerms] {
         lappend hclk_loads $iterm
     }
 }
+unset_dont_touch [get_cells scan_lockup_*]
 centred_stage hclk_tap $hclk_loads
+set_dont_touch [get_cells scan_lockup_*]
 set clock_nets [concat $tap_nets $gate_nets hclk_tap_net]
 if {[llength $hclk_leaf_gates]} {
     centred_stage hclk_gate_tap $hclk_leaf_gates

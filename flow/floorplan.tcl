@@ -155,6 +155,60 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
+# Release 2.0 keeps release 1.4's pins. place_pins places them by the cells that they meet, so a new
+# netlist moves them, and every signal pin takes its layer, box and status from PIN_DEF instead.
+if {$::env(PIN_DEF) ne ""} {
+    set tech [ord::get_db_tech]
+    set channel [open $::env(PIN_DEF)]
+    set pins {}
+    set inside 0
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^PINS } $line]} {
+            set inside 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {!$inside} {
+            continue
+        } elseif {[regexp {^\s+- (\S+) \+ NET \S+ .*\+ USE (\S+)} $line -> pin use]} {
+            set name [expr {$use eq "SIGNAL" ? $pin : ""}]
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            dict set pins $name box [list $layer $x1 $y1 $x2 $y2]
+        } elseif {[regexp {^\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+            dict set pins $name place [list $status $x $y]
+        } elseif {[regexp {^\s+\+ PORT} $line]} {
+            continue
+        } else {
+            close $channel
+            error "floorplan: $::env(PIN_DEF): unread pin line: $line"
+        }
+    }
+    close $channel
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![dict exists $pins $name box] || ![dict exists $pins $name place]} {
+            error "floorplan: pin $name is not in $::env(PIN_DEF)"
+        }
+        lassign [dict get $pins $name box] layer x1 y1 x2 y2
+        lassign [dict get $pins $name place] status x y
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        incr moved
+        dict unset pins $name
+    }
+    if {[dict size $pins]} {
+        error "floorplan: [dict size $pins] pins of $::env(PIN_DEF) are not in the design: [lrange [dict keys $pins] 0 4]"
+    }
+    puts "floorplan: $moved pins placed as in $::env(PIN_DEF)"
+}
+
 # Scan flop swap goes here, before the taps and the grid
 if {[file exists flow/scan_swap.tcl]} {
     source flow/scan_swap.tcl
