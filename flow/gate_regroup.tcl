@@ -29,48 +29,6 @@ proc flop_groups {pins most span} {
     concat [flop_groups [lrange $sorted 0 $half-1] $most $span] [flop_groups [lrange $sorted $half end] $most $span]
 }
 
-# A group of one or two flops costs more in its gate than it saves, so it joins the nearest group
-# of the bank that stays within most flops and a span half as large again
-proc box_span {pins} {
-    set xs [lmap iterm $pins { lindex [inst_centre [$iterm getInst]] 0 }]
-    set ys [lmap iterm $pins { lindex [inst_centre [$iterm getInst]] 1 }]
-    expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
-}
-
-proc merge_small {groups most span} {
-    set index 0
-    while {$index < [llength $groups]} {
-        set small [lindex $groups $index]
-        if {[llength $small] > 2} {
-            incr index
-            continue
-        }
-        set best -1
-        set best_span 0
-        for {set other 0} {$other < [llength $groups]} {incr other} {
-            set joined [concat [lindex $groups $other] $small]
-            if {$other == $index || [llength $joined] > $most} {
-                continue
-            }
-            set joined_span [box_span $joined]
-            if {$joined_span <= $span && ($best < 0 || $joined_span < $best_span)} {
-                set best $other
-                set best_span $joined_span
-            }
-        }
-        if {$best < 0} {
-            incr index
-            continue
-        }
-        lset groups $best [concat [lindex $groups $best] $small]
-        set groups [lreplace $groups $index $index]
-        if {$best < $index} {
-            set index 0
-        }
-    }
-    return $groups
-}
-
 # Banks: the gates that synthesis put in, by clock, enable and test enable
 set banks {}
 foreach inst [$block getInsts] {
@@ -93,7 +51,7 @@ dict for {key gates} $banks {
             }
         }
     }
-    set groups [merge_small [flop_groups $flops $most $span] $most [expr {3 * $span / 2}]]
+    set groups [flop_groups $flops $most $span]
     incr before [llength $gates]
     incr after [llength $groups]
 
