@@ -232,7 +232,7 @@ def remove_lockups(args):
 
     def only_scan(net, depth=0):
         for master, p, output in loads.get(net, []):
-            if p == "SCD" or (p == "A" and output is None):
+            if p == "SCD" or p == "DIODE" or (p == "A" and output is None):
                 continue
             if depth < 4 and p == "A" and output and re.search(r"__(buf|clkbuf|dlygate|clkdlybuf)", master):
                 if not only_scan(output, depth + 1):
