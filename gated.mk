@@ -51,6 +51,11 @@ gated-signoff: gated-gds $(RECOVERY_FINAL)/$(TOP).def
 		|| { tail -5 $(GATED_SIGNOFF)/signoff.log; exit 1; }
 	tail -1 $(GATED_SIGNOFF)/signoff.log
 
+# Read-back of the 2.0 hand-off views against the newest 2.0 sign-off run
+.PHONY: gated-handoff-check
+gated-handoff-check:
+	$(MAKE) --no-print-directory $(GATED_SETTINGS) handoff-check RECOVERY_SIGNOFF=$(GATED_SIGNOFF)
+
 # Release 1.4's chain must rebuild as run rel16 built it: its netlists and DEFs against the digests
 # recorded from that run
 .PHONY: release14-check

@@ -47,6 +47,11 @@ de31562  ECO trial run19, kept       ECO        +0.107      0         +0.087    
 298472d  whole sign-off rel15        sign-off   +0.181      0         +0.094    2,709      0      1.366       recovery.rst
 8434a19  recovery trial rec9 (so9)   sign-off   +0.181      0         +0.093    n/a        0      1.366       recovery.rst
 8434a19  whole sign-off rel16, 1.4   sign-off   +0.181      0         +0.093    2,709      0      1.366       recovery.rst
+ba4bf50  2.0 tree trials cts1-11     tree       n/a         n/a       n/a       n/a        n/a    n/a         clock_gating.rst
+ba4bf50  2.0 whole sign-off g20b     sign-off   +0.812      0         +0.112    n/a        0      1.279       clock_gating.rst
+d189ac5  2.0 trials gx12 to gx17     routed     +0.824      0         +0.110    n/a        0      n/a         clock_gating.rst
+dfa02c4  2.0 trial gx18, dropped     routed     -0.094      -0.094    +0.075    n/a        0      n/a         clock_gating.rst
+89e2c11  2.0 whole sign-off g20c     sign-off   +0.802      0         +0.085    n/a        0      1.311       clock_gating.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route

@@ -403,3 +403,21 @@ and the kit's and flow's paths in the environment, in 118 minutes. It built and 
 * Afterwards in the same checkout: ``make handoff-check`` PASS (every figure within 6.4 ps of
   sign-off, SPEF within 0.01%), ``make equivalence`` EQUIVALENT six times, ``make bench-cases``
   12 of 12.
+
+Release 2.0 development runs: g20b and g20c
+-------------------------------------------
+
+Both are ``make gated-signoff`` in the development checkout, on the gated layout in
+``build/gated`` under ``signoff/oboe_gmp_gated.toml`` (runs/clock_gating.rst). Neither is a release.
+
+* ``g20b`` (commit ``ba4bf50``, 987 gates in name order): ``SIGNOFF FAIL oboe_gmp-gated (not signed
+  off): 28 passed; failed: frozen, clocks, record``. Frozen: 340 signal pins moved and 311 changes
+  of pin order. Clocks: 1,429 of 26,153 register clock pins over 150 ps at tt, 232.1 ps at worst.
+  Record: no row for the configuration yet. Power 244.302 mW.
+* ``g20c`` (commit ``89e2c11``, 1,549 gates over compact groups, release 1.4's pins, front ends
+  ungated), with ``--record``: ``SIGNOFF PASS oboe_gmp-gated: 30 passed; not applicable: rebuilt,
+  levels, faults, record``. Slack 72 of 72: func setup +0.802 ns at ss, hold +0.119 ns at ff;
+  shift and capture setup +15.239 ns at ss, hold +0.085 ns at ff. Frozen 5 of 5. Goals 6 of 6:
+  power 255.377 mW, cell area 1,311,468 um2. Clocks 39 of 39 (slew 132 ps at tt). DRC, LVS,
+  routing and antennas clean, IR drop 0.16%. ``--record`` added the configuration's 16 figures to
+  ``runs/signoff.csv``.
