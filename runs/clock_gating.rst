@@ -230,6 +230,23 @@ shift and capture hold            +0.352 / +0.193 /     +0.439 / +0.202 /
 ss / tt / ff                      +0.093 ns             +0.085 ns
 ================================  ====================  ====================
 
+Cell area by class (``scripts/area_report`` on trial g20c's DEFs and netlists, against release 1.3's
+layout in runs/recovery.rst, which release 1.4's recovery changed by 8,566 um2 of resizing):
+
+===============================================  ===============  ===============
+Class                                            Release 1.3      Trial g20c
+===============================================  ===============  ===============
+Scan flops and lockup latches                    819,739 um2      730,382 um2
+Clock buffers, inverters, gates and muxes        39,970 um2       75,449 um2
+  of which clock gates (RTL's and new, copies)                    36,057 um2
+Synthesized logic at its synthesized size        415,144 um2      417,061 um2
+Slew and capacitance buffers, placement          48,613 um2       43,234 um2
+Slew and capacitance buffers, later stages       13,927 um2       12,562 um2
+Hold buffers and delay cells                     17,285 um2       23,386 um2
+Well taps                                        73,374 um2       73,374 um2
+Total with taps                                  1,448,034 um2    1,384,842 um2
+===============================================  ===============  ===============
+
 The workload's power fell by 37.471 mW, against 36.831 mW predicted for the gates that the layout
 has (256.017 mW, ``scripts/gating_prediction`` with the layout's gate table) and 47.157 mW for the
 gates of the synthesis that set the goal. The difference from the latter lies where the layout
