@@ -117,10 +117,10 @@ gates with more flops, but one ``sdlclkp_4`` reaches the 150 ps limit at about 4
 joined the groups of one or two flops to a neighbour (1,425 gates) left the ECO with two pins over
 their limits and one path 94 ps short, and was dropped.
 
-The gated synthesis is proved equal to the patched RTL, with the gates taken as enables, in 33 s
-(``make eqcheck-gated-synth``), and the gated layout's netlist to the gated synthesis register by
-register (``make eqcheck-gated-final``). The second check rejects a copy in which one gate takes
-another bank's enable (``make eqcheck-gated-bad``).
+``make equivalence-gated`` proves the gated synthesis equal to the patched RTL, with the gates taken
+as enables (34 s), and the gated layout's netlist equal to the gated synthesis register by register
+(6 s on trial g20c). The second check rejects a copy in which one gate takes another bank's enable
+(exit 1), a target of its own in tools/equivalence.mk.
 
 Enable screen at the first placement
 ------------------------------------
