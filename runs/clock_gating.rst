@@ -256,5 +256,12 @@ the banks by place into groups that one gate drives within 150 ps took 875 gates
 network rose by 6.1 mW, since the gates and their taps belong to it. The power rests on the
 SRAMs' typical-only views and the limits' flat macro power, so it is an estimate.
 
+Trial g20d repeated it in a clean clone at commit ``ad5aab6`` with an empty environment, after CI
+had built release 1.4's chain there: ``make gated-signoff`` built the gated layout from synthesis to
+GDS (seven minutes of stages) with the same final DEF and netlist, byte for byte, as g20c, and ended
+``SIGNOFF PASS oboe_gmp-gated: 30 passed; not applicable: lock, rebuilt, levels, faults``, its
+``record`` check finding all 18 figures equal to g20c's row in ``runs/signoff.csv`` (47 minutes in
+all). The lock check does not apply in a clone outside the project's folder.
+
 Not yet done: a release run (``make signoff`` in a clean checkout with 2.0 as the shipped design),
 the hand-off of 2.0 as the shipped views (doc/integration.rst), and CI on 2.0.

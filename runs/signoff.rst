@@ -421,3 +421,6 @@ Both are ``make gated-signoff`` in the development checkout, on the gated layout
   power 255.377 mW, cell area 1,311,468 um2. Clocks 39 of 39 (slew 132 ps at tt). DRC, LVS,
   routing and antennas clean, IR drop 0.16%. ``--record`` added the configuration's 16 figures to
   ``runs/signoff.csv``.
+* ``g20d`` (commit ``ad5aab6``, a clean clone with an empty environment): ``SIGNOFF PASS
+  oboe_gmp-gated: 30 passed; not applicable: lock, rebuilt, levels, faults``, on a final DEF and
+  netlist identical to g20c's, with ``record`` 18 of 18 against g20c's figures.
