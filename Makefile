@@ -114,13 +114,22 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
 #   handoff    GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, every mode, every corner
-.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin \
+.PHONY: all flow release14-flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin \
 	bench-seeds bench-cases capture-crossings \
 	versions clean FORCE
 .DELETE_ON_ERROR:
 
+# make flow, handoff, handoff-check, clocks, capture-crossings and the pictures serve the shipped design,
+# release 2.0 (gated.mk), whose stages are this file's run with its settings. At the top, release 1.4's
+# chain keeps these targets under the prefix release14- (R14 below).
+ifeq ($(CLOCK_GATE),)
+R14 := release14-
+else
+R14 :=
+endif
+.PHONY: $(R14)handoff $(R14)handoff-check $(R14)clocks $(R14)capture-crossings $(R14)final-picture $(R14)layout-picture
 all: flow
-flow: place report picture gds sync-gds recovery-gds final-picture layout-picture
+release14-flow: place report picture gds sync-gds recovery-gds release14-final-picture release14-layout-picture
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
@@ -131,9 +140,9 @@ cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(FINAL)/$(TOP).gds
-handoff: $(HANDOFF)/$(TOP).gds
-clocks: $(BUILD)/clocks/clock_report.txt
-final-picture: $(BUILD)/final.png
+$(R14)handoff: $(HANDOFF)/$(TOP).gds
+$(R14)clocks: $(BUILD)/clocks/clock_report.txt
+$(R14)final-picture: $(BUILD)/final.png
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -330,14 +339,15 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(HANDOFF_MO
 # nothing, since a changed stage script would otherwise rebuild the layout first.
 HANDOFF_TOLERANCE_PS ?= 50
 HANDOFF_FIGURES ?=
-.PHONY: handoff-check
-handoff-check: scripts/handoff_readback
-	scripts/handoff_readback --handoff $(HANDOFF) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+# $(call handoff_readback,VIEWS,WORK,SIGNOFF_RUNS) reads back the views in folder VIEWS
+handoff_readback = scripts/handoff_readback --handoff $(1) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 		--sram-lef $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) \
 		--sram-lib $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib) \
 		--cell-lib-slow $(CELL_LIB_SLOW) --cell-lib-fast $(CELL_LIB_FAST) $(HANDOFF_FIGURES:%=--figures %) \
-		--tolerance-ps $(HANDOFF_TOLERANCE_PS) --timer $(HANDOFF_TOOL) --jobs $(THREADS) --work $(BUILD)/handoff_check \
-		--signoff-dir $(RECOVERY_SIGNOFF)
+		--tolerance-ps $(HANDOFF_TOLERANCE_PS) --timer $(HANDOFF_TOOL) --jobs $(THREADS) --work $(2) \
+		--signoff-dir $(3)
+$(R14)handoff-check: scripts/handoff_readback
+	$(call handoff_readback,$(HANDOFF),$(BUILD)/handoff_check,$(RECOVERY_SIGNOFF))
 
 $(BUILD)/clocks/clock_report.txt: $(HANDOFF)/$(TOP).gds scripts/clock_report
 	@mkdir -p $(@D)
@@ -351,23 +361,31 @@ $(BUILD)/final.png: $(BUILD)/final-picture.sum
 
 # Picture for the README: SRAMs, cell density and the core_clk trunk, drawn from the shipped DEF
 PICTURE_RUN = $(GDS_RUN)
-.PHONY: layout-picture
-layout-picture: $(BUILD)/layout.png
+$(R14)layout-picture: $(BUILD)/layout.png
 
-$(BUILD)/layout.png: $(RECOVERY_FINAL)/$(TOP).def flow/layout_picture.py $(SRAM_LEFS)
+LAYOUT_PICTURE_DEF := $(RECOVERY_FINAL)/$(TOP).def
+ifneq ($(CLOCK_GATE),)
+LAYOUT_PICTURE_DEF := $(FINAL)/$(TOP).def
+endif
+$(BUILD)/layout.png: $(LAYOUT_PICTURE_DEF) flow/layout_picture.py $(SRAM_LEFS)
 	$(PICTURE_RUN) flow/layout_picture.py $< $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# Sign-off of release 1.2's layout under signoff/oboe_gmp.toml and of the shipped one, release 1.4's
-# recovery, under signoff/oboe_gmp_recovery.toml. Each run takes up to 45 minutes and most of the
-# machine's memory, so they run one after the other, the first in the background while the project's
-# own checks run on the shipped layout. The target fails if any of them does. SIGNOFF_FLAGS=--record
-# writes the runs' figures into runs/signoff.csv, after a change that moves them. Release 1.3's layout
-# (the functional ECO alone) keeps its configuration and is signed off by make signoff-sync.
+# Release 1.4's sign-off: release 1.2's layout under signoff/oboe_gmp.toml and release 1.4's recovery
+# under signoff/oboe_gmp_recovery.toml. Each run takes up to 45 minutes and most of the machine's
+# memory, so they run one after the other, the first in the background while the project's own checks
+# run on release 1.4's layout. The target fails if any of them does. SIGNOFF_FLAGS=--record writes the
+# runs' figures into runs/signoff.csv, after a change that moves them. Release 1.3's layout (the
+# functional ECO alone) keeps its configuration and is signed off by make signoff-sync. make signoff
+# signs off the shipped design, release 2.0 (gated.mk).
 SIGNOFF_FLAGS ?=
 SYNC_SIGNOFF := $(BUILD)/signoff_sync
 RECOVERY_SIGNOFF := $(BUILD)/signoff_recovery
 SHIPPED := $(RECOVERY_FINAL)
-signoff: $(FINAL)/$(TOP).gds $(SHIPPED)/$(TOP).gds $(HANDOFF)/$(TOP).gds
+ifneq ($(CLOCK_GATE),)
+SHIPPED := $(FINAL)
+endif
+.PHONY: release14-signoff
+release14-signoff: $(FINAL)/$(TOP).gds $(SHIPPED)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@mkdir -p $(BUILD)/signoff $(RECOVERY_SIGNOFF) $(BUILD)/clocks
 	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/signoff.log 2>&1 & release=$$!; failed=; \
 	echo "signoff: $(BUILD)/signoff/signoff.log, then $(RECOVERY_SIGNOFF)/signoff.log"; \
@@ -417,7 +435,7 @@ bench-cases: $(SYNC_SRC)/design.json
 
 # Hold of every path between functional domains in scan capture, with the scan_clk skew across it, at
 # every corner on the hand-off SPEF (build/capture/crossings.txt)
-capture-crossings: $(HANDOFF)/$(TOP).gds scripts/capture_crossings
+$(R14)capture-crossings: $(HANDOFF)/$(TOP).gds scripts/capture_crossings
 	@mkdir -p $(BUILD)/capture
 	scripts/capture_crossings --netlist $(SHIPPED)/$(TOP).v --spef-dir $(HANDOFF) --work $(BUILD)/capture \
 		--threads $(THREADS) > $(BUILD)/capture/crossings.txt || { cat $(BUILD)/capture/crossings.txt; exit 1; }
