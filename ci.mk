@@ -50,7 +50,7 @@ ci-frozen: ci-flow ci-release14
 
 ci-own: ci-flow ci-release14
 	$(MAKE) release14-check
-	scripts/own_pending floorplan -- scripts/check_floorplan $(GATED_BUILD)/place/$(TOP).def
+	scripts/own_pending floorplan -- scripts/check_floorplan $(GATED_BUILD)/place/$(TOP).def --chains $(GATED_BUILD)/scan_chains.txt
 	scripts/own_pending floorplan -- scripts/check_floorplan $(GATED_FINAL)/$(TOP).def --chains $(GATED_BUILD)/scan_chains.txt
 	scripts/scan_flush --netlist $(GATED_FINAL)/$(TOP).v --chains $(GATED_BUILD)/scan_chains.txt --work $(CI)/scan_flush
 	DESIGN=$(SYNC_SRC)/design.json BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
