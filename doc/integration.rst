@@ -3,14 +3,43 @@ Integration notes
 
 Oboe-GMP goes to chip integration as one hard block, ``oboe_gmp``, 3240 x 2160 um on sky130hd,
 with its grid on met1, met4 and met5 and signals on met1 to met4. ``make handoff`` writes every
-view into ``build/flow/handoff``, and ``make handoff-check`` reads them back as a chip would. From
-release 1.3 the views come from the functional ECO of ``eco/sync.patch`` on release 1.2's routed
-database (code-group synchronization, below), which leaves every pin, the outline, the grid and
-every old cell where release 1.2 had them. Release 1.4 takes 8,566 um2 of cells back from that
-layout by setting 1,873 cells with spare slack one size down where they stand, with the same pins,
-outline, grid, clock trees and function. Most of what follows holds for any layout of the block.
-The figures that change with each layout (pin spans, insertion delays, slack) are collected in
-`Figures of release 1.4`_, so they can be refreshed in one place.
+view into ``build/gated/handoff``, and ``make handoff-check`` reads them back as a chip would.
+The views are those of release 2.0: a new base layout of release 1.3's function (release 1.2's
+RTL with the code-group synchronization of ``eco/sync.patch``, below) with clock gates on the
+register banks that load on a shared enable. It keeps release 1.4's outline, every signal pin's
+layer, box and place, the pin order, and the met5 grid with its supply pin shapes; only the supply
+nets are renamed (`What release 2.0 changes for the chip`_). Most of what follows holds for any
+layout of the block. The figures that change with each layout (pin spans, insertion delays,
+slack) are collected in `Figures of release 2.0`_, so they can be refreshed in one place.
+Release 1.4's views remain buildable with ``make release14-handoff`` under ``build/flow/handoff``.
+
+What release 2.0 changes for the chip
+-------------------------------------
+
+=========================  ===================================================================
+Item                       Release 2.0 against release 1.4
+=========================  ===================================================================
+Supply names               ``vccd1`` and ``vssd1`` in place of ``VDD`` and ``VSS``, in the
+                           LEF, DEF, GDS labels and the netlist with supplies; the same met5
+                           pin shapes on the same edges (the project's supply pin check
+                           compares every one's layer, box and use)
+Power                      the workload draws about 37 mW less at tt (figures below), nearly
+                           all of it in the registers; the clock network draws 6 mW more,
+                           since the clock gates count there
+Timing models              new Liberty models and SPEF for each corner, written from the new
+                           layout; the port budgets and the constraints are unchanged, the
+                           insertion delays differ (figures below)
+Netlist                    a different netlist with 1,549 more clock gates
+                           (``sky130_fd_sc_hd__sdlclkp_4``); the chip's timing and LVS must
+                           take the new one
+Outline, pins, abstract    unchanged: the die, every signal pin's layer, box and place, the pin
+                           order and the met5 grid are release 1.4's (sign-off's frozen check
+                           against release 1.4's final DEF). The LEF abstract differs from
+                           release 1.4's only in the supply names, the pins' antenna figures
+                           and the obstructions, which follow the new wiring
+Test interface             unchanged: 16 chains, the same ports and modes; ``scan_en`` also
+                           opens every new clock gate during shift
+=========================  ===================================================================
 
 Views
 -----
@@ -24,11 +53,11 @@ File                          Use
 ``oboe_gmp.gds``              layout for the chip's GDS merge and DRC; pin shapes are on both
                               the pin and the drawing datatypes, so chip wires meet them
 ``oboe_gmp.lef``              abstract for chip placement and routing: outline, signal pins,
-                              supply pins ``VDD`` and ``VSS`` on met5, obstructions
+                              supply pins ``vccd1`` and ``vssd1`` on met5, obstructions
 ``oboe_gmp.def``              routed layout, for flat views of the chip
 ``oboe_gmp.odb``              routed database of the place and route tool
 ``oboe_gmp.v``                netlist for chip timing, without fill cells
-``oboe_gmp_power.v``          netlist with ``VDD`` and ``VSS`` connections, for chip LVS
+``oboe_gmp_power.v``          netlist with ``vccd1`` and ``vssd1`` connections, for chip LVS
 ``oboe_gmp_<corner>.spef``    parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 ``oboe_gmp_<corner>.lib``     timing model of ``func`` at each of the three corners
 ``oboe_gmp_func.sdc``         stand-alone constraints of func, for flat chip timing
@@ -87,12 +116,13 @@ The grid has no ring. It is met1 rails, met4 vertical straps (1.6 um wide, 27.2 
 met5 horizontal straps (12 um wide, 30 um pitch) across the whole die and over every SRAM, whose
 own ``vccd1`` and ``vssd1`` pins run up both sides on met4 and meet the met5 straps. The block
 takes its supply only at the ends of the met5 straps. Each strap ends in a 4 um long supply pin
-on the west and east edges, 71 pins of ``VDD`` and 71 of ``VSS`` on each edge, alternating.
+on the west and east edges, 71 pins of ``vccd1`` and 71 of ``vssd1`` on each edge, alternating.
 
-The chip connects its ``vccd1`` to ``VDD`` and ``vssd1`` to ``VSS``, with met5 wires or a ring
+The block's supply nets carry the chip's names, ``vccd1`` and ``vssd1``, as the SRAMs' pins do
+(``VDD`` and ``VSS`` up to release 1.4). The chip connects them with met5 wires or a ring
 that meets these pins at both edges, since the block's IR figure assumes supply at both. The
-static drop budget is 2% of the supply for the whole chain. Sign-off gave the block 0.17%
-(3.1 mV), so the chip grid must keep its own drop below the rest.
+static drop budget is 2% of the supply for the whole chain. Sign-off gave the block 0.16%
+(2.95 mV) in release 2.0, so the chip grid must keep its own drop below the rest.
 
 Keep-outs and halos
 -------------------
@@ -117,7 +147,9 @@ Clock             Port         Period     Source and use
 ``scan_clk``      scan_clk     40.0 ns    tester clock, in shift and capture
 ================  ===========  =========  ====================================================
 
-All functional clocks are asynchronous to each other inside the block. ``core_clk``'s insertion
+All functional clocks are asynchronous to each other inside the block. From release 2.0 most
+registers that load on an enable are clocked through a clock gate (``sky130_fd_sc_hd__sdlclkp_4``)
+at the leaf of the tree, and the insertion delays below are measured at the registers behind them. ``core_clk``'s insertion
 delay is held at most 4.5 ns so that the multiplexer can take the ODU0 bus with the budget of
 the specification. The measured insertion delays are in the figures table below.
 
@@ -128,8 +160,8 @@ Port budgets
 ------------
 
 A budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-For example, at ss the mean ``core_clk`` arrival is about 3.81 ns, so a ``tod`` bit with its
-5.0 ns input budget must arrive within 3.81 + 5.0 ns of the ``core_clk`` edge at the block's pin.
+For example, at ss the mean ``core_clk`` arrival is about 3.92 ns, so a ``tod`` bit with its
+5.0 ns input budget must arrive within 3.92 + 5.0 ns of the ``core_clk`` edge at the block's pin.
 If the chip's launching register sees ``core_clk`` with the same insertion delay as the block's
 registers, its clock-to-output and wire delay get the whole 5.0 ns. All inputs are driven by a ``sky130_fd_sc_hd__buf_2`` and all ports
 see 10 fF in both modes.
@@ -205,7 +237,7 @@ clock's return.
 Test interface
 --------------
 
-Every register is on one of 16 scan chains of 1,623 to 1,696 flops. Chain ``k`` runs from
+Every register is on one of 16 scan chains of 1,634 or 1,635 flops. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. In test mode the block needs:
 
 * ``scan_mode`` at 1, which puts every clock root mux on ``scan_clk``, bypasses the reset
@@ -233,11 +265,13 @@ clocks and ``scan_clk`` are stopped low. A test session goes in this order:
    last pattern.
 
 No mode times a change of ``scan_en`` itself, because each holds it constant. It reaches every
-scan flop and clock gate through a buffer tree 0.70 to 14.1 ns after the pin at ss (0.24 to 4.8
-ns at ff), while ``scan_clk`` reaches the registers 6.5 to 6.9 ns after its pin at ss. So
+scan flop and clock gate through a buffer tree 1.23 to 14.47 ns after the pin at ss (0.42 to 4.79
+ns at ff), while ``scan_clk`` reaches the registers 6.56 to 7.05 ns after its pin at ss. So
 ``scan_en`` must change on the falling edge of ``scan_clk`` (20 ns after the rising edge at the
-pins), which leaves 10.3 ns to spare at ss before the next rising edge and is far from the last
-one's hold window.
+pins). It has then settled 12.1 ns before the next rising edge reaches the first register at ss,
+which covers the 1.2 ns clock uncertainty and the scan enable's setup time, and it is far from the
+last edge's hold window. The clock gates of release 2.0 take ``scan_en`` on their test enable, so
+they open with it for shift and follow their own enables in capture.
 
 The SRAMs take no part in capture. Their chip selects are held inactive for the whole of
 ``scan_mode``, so they are neither read nor written, and their outputs keep whatever the last
@@ -273,88 +307,96 @@ at ss came out 95 ps high, shift setup 619 ps high and the SPEF 18.5% low. With
 ``set_propagated_clock`` removed from the func SDC, three of the four func figures were off by
 56 to 90 ps.
 
-Figures of release 1.4
+Figures of release 2.0
 ----------------------
 
-These figures are from release 1.4, the layout that ``make`` builds from commit ``8434a19``
-(sign-off run ``rel16``, every stage built in that run): release 1.3's layout after the area and
-power recovery. Every cell stands where release 1.3 had it, and pins, outline, clock trees and the
-met5 grid are unchanged (sign-off's frozen check). Slack is sign-off's, which ``make
-handoff-check`` reproduces from the views within 50 ps. Insertion delays are from
+These figures are from release 2.0, the layout that ``make`` builds from commit ``98a4b2b``
+(sign-off run ``rel20``, every stage built in that run). Pins, pin order, outline and the met5 grid
+are release 1.4's (sign-off's frozen check). Slack is sign-off's, which ``make handoff-check``
+reproduces from the views within 50 ps. Where a hold figure is a removal check's, the table says
+so, since sign-off's hold figure covers removal too. Insertion delays are from
 ``scripts/clock_report`` on the hand-off SPEF, which is sign-off's extraction.
 
 ===================================  ==================================================
 Item                                 Figure
 ===================================  ==================================================
-Worst setup slack, func              +0.181 ns (ss), +2.630 (tt), +3.330 (ff)
-Worst hold slack, func               +0.419 ns (ss), +0.197 (tt), +0.093 (ff)
-Worst setup slack, shift             +15.264 ns (ss), +16.918 (tt), +17.536 (ff);
-                                     recovery +14.790 ns (ss)
-Worst hold slack, shift              +0.352 ns (ss), +0.193 (tt), +0.093 (ff)
-Worst setup slack, capture           +15.264 ns (ss), +16.918 (tt), +17.536 (ff)
-Worst hold slack, capture            +0.352 ns (ss), +0.193 (tt), +0.093 (ff); no
-                                     crossing below +0.102 ns (ff)
-core_clk insertion, ss               3.634 to 4.004 ns, skew 0.370 ns
-rx_clk insertion, ss                 1.413 to 2.504 ns, skew at most 0.134 ns
-hclk insertion, ss                   2.994 to 3.120 ns, skew 0.127 ns
-scan_clk insertion, ss               6.490 to 6.976 ns, skew 0.486 ns (shift and
+Worst setup slack, func              +0.802 ns (ss), +2.600 (tt), +3.298 (ff);
+                                     recovery +1.499 ns (ss)
+Worst hold slack, func               +0.393 ns (ss), +0.196 (tt), both removal checks at
+                                     a lane's rx reset (hold alone +0.439 and
+                                     +0.214); +0.119 (ff)
+Worst setup slack, shift             +15.239 ns (ss), +16.885 (tt), +17.505 (ff);
+                                     recovery +17.222 ns (ss)
+Worst hold slack, shift              +0.439 ns (ss), +0.202 (tt), +0.085 (ff)
+Worst setup slack, capture           +15.239 ns (ss), +16.885 (tt), +17.505 (ff)
+Worst hold slack, capture            +0.439 ns (ss), +0.202 (tt), +0.085 (ff); no
+                                     crossing below +0.149 ns (ff)
+core_clk insertion, ss               3.694 to 4.189 ns, skew 0.495 ns
+rx_clk insertion, ss                 1.270 to 2.324 ns, skew at most 0.190 ns
+hclk insertion, ss                   3.186 to 3.303 ns, skew 0.116 ns
+scan_clk insertion, ss               6.559 to 7.054 ns, skew 0.495 ns (shift and
                                      capture)
-Clock slew at registers, tt          at most 137 ps (limit 150)
-Static IR drop                       0.17% (3.1 mV)
-Power of the sustained workload, tt  293 mW, 97 mW of it in the SRAMs (estimate)
+Clock slew at registers, tt          at most 132 ps (limit 150)
+Static IR drop                       0.16% (2.95 mV)
+Power of the sustained workload, tt  255 mW, 97 mW of it in the SRAMs (estimate);
+                                     293 mW in release 1.4
 Restart                              lane reset asserted at most 60 ns (6 core cycles)
                                      after the last rx_clk edge, at every phase (limit 8
                                      cycles); the lane maps again within the derived
                                      17.4 us; the other lanes stay exact against the
                                      model (bench run ``restart``)
-Scan                                 16 chains of 1,623 to 1,696 flops, all flushed at
+Scan                                 16 chains of 1,634 or 1,635 flops, all flushed at
                                      25 MHz on the final netlist
 ===================================  ==================================================
 
-``make handoff-check`` on these views (run ``rel16``) read every setup and hold figure back
-within 6.4 ps of sign-off, capture's too, and the wire capacitance of each SPEF within 0.01%.
+``make handoff-check`` on these views (run ``rel20``) read every setup and hold figure back
+within 15.5 ps of sign-off, capture's too, and the wire capacitance of each SPEF within 0.01%.
+The largest differences are func hold at ss (15.5 ps) and at ff (7.5 ps), both on the read-back's
+side; every other figure agreed to the picosecond. The read-back names release 1.4's final DEF as
+sign-off's DEF, since the configuration's frozen check reads it first; the views themselves are
+those of the 2.0 layout.
 
 The worst path of each setup and hold check, as sign-off reports it:
 
 ====================  ========  ======================================================
 Check                 ns        Path
 ====================  ========  ======================================================
-func ss setup           +0.181  g_lane[3].u_parser.u_sync.synced$_DFFE_PN0P_/Q to
-                                g_lane[3].u_parser.in_frame_q$_DFFE_PN0P_/D
-func ss hold            +0.441  g_lane[6].u_map_buffer.write_data_q[15]$_DFFE_PP_/Q to
-                                g_lane[6].u_map_buffer.u_ram.u_macro/din0[15]
-func tt setup           +2.630  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[6].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-func tt hold            +0.197  g_lane[1].u_gmp.kind_line_q[28]$_DFF_PN0_/Q to
-                                g_lane[1].u_gmp.kind_line_q[30]$_DFF_PN0_/D
-func ff setup           +3.330  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[21] to
-                                g_lane[6].u_map_buffer.stage_word_q[21]$_DFFE_PP_/D
-func ff hold            +0.093  g_lane[1].u_gmp.kind_line_q[28]$_DFF_PN0_/Q to
-                                g_lane[1].u_gmp.kind_line_q[30]$_DFF_PN0_/D
-shift ss setup         +15.264  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[6].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-shift ss hold           +0.352  u_regs.snapshot_q[858]$_DFF_P_/Q to
-                                u_regs.mirror_q[858]$_DFF_P_/D
-shift tt setup         +16.918  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[6].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-shift tt hold           +0.193  u_regs.snapshot_q[858]$_DFF_P_/Q to
-                                u_regs.mirror_q[858]$_DFF_P_/D
-shift ff setup         +17.536  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[21] to
-                                g_lane[6].u_map_buffer.stage_word_q[21]$_DFFE_PP_/D
-shift ff hold           +0.093  g_lane[1].u_gmp.kind_line_q[28]$_DFF_PN0_/Q to
-                                g_lane[1].u_gmp.kind_line_q[30]$_DFF_PN0_/D
-capture ss setup       +15.264  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[6].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-capture ss hold         +0.352  u_regs.snapshot_q[858]$_DFF_P_/Q to
-                                u_regs.mirror_q[858]$_DFF_P_/D
-capture tt setup       +16.918  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[6].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-capture tt hold         +0.193  u_regs.snapshot_q[858]$_DFF_P_/Q to
-                                u_regs.mirror_q[858]$_DFF_P_/D
-capture ff setup       +17.536  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[21] to
-                                g_lane[6].u_map_buffer.stage_word_q[21]$_DFFE_PP_/D
-capture ff hold         +0.093  g_lane[1].u_gmp.kind_line_q[28]$_DFF_PN0_/Q to
-                                g_lane[1].u_gmp.kind_line_q[30]$_DFF_PN0_/D
+func ss setup           +0.802  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[6] to
+                                g_lane[4].u_map_buffer.stage_word_q[6]$_DFFE_PP_/D
+func ss hold            +0.439  g_lane[5].u_map_buffer.write_data_q[16]$_DFFE_PP_/Q to
+                                g_lane[5].u_map_buffer.u_ram.u_macro/din0[16]
+func tt setup           +2.600  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[6] to
+                                g_lane[4].u_map_buffer.stage_word_q[6]$_DFFE_PP_/D
+func tt hold            +0.214  g_lane[1].u_transcoder.s8_bytes_q[30]$_DFFE_PP_/Q to
+                                g_lane[1].u_transcoder.s9_bytes_q[30]$_DFFE_PP_/D
+func ff setup           +3.298  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[7] to
+                                g_lane[4].u_map_buffer.stage_word_q[7]$_DFFE_PP_/D
+func ff hold            +0.119  g_lane[1].u_transcoder.s8_bytes_q[30]$_DFFE_PP_/Q to
+                                g_lane[1].u_transcoder.s9_bytes_q[30]$_DFFE_PP_/D
+shift ss setup         +15.239  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[6] to
+                                g_lane[4].u_map_buffer.stage_word_q[6]$_DFFE_PP_/D
+shift ss hold           +0.439  g_lane[5].u_map_buffer.write_data_q[16]$_DFFE_PP_/Q to
+                                g_lane[5].u_map_buffer.u_ram.u_macro/din0[16]
+shift tt setup         +16.885  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[6] to
+                                g_lane[4].u_map_buffer.stage_word_q[6]$_DFFE_PP_/D
+shift tt hold           +0.202  g_lane[0].u_parser.file_value[9]$_DFFE_PP_/Q to
+                                g_lane[3].u_ingress.capture_tod_q[45]$_DFF_P_/SCD
+shift ff setup         +17.505  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[7] to
+                                g_lane[4].u_map_buffer.stage_word_q[7]$_DFFE_PP_/D
+shift ff hold           +0.085  g_lane[0].u_parser.file_value[9]$_DFFE_PP_/Q to
+                                g_lane[3].u_ingress.capture_tod_q[45]$_DFF_P_/SCD
+capture ss setup       +15.239  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[6] to
+                                g_lane[4].u_map_buffer.stage_word_q[6]$_DFFE_PP_/D
+capture ss hold         +0.439  g_lane[5].u_map_buffer.write_data_q[16]$_DFFE_PP_/Q to
+                                g_lane[5].u_map_buffer.u_ram.u_macro/din0[16]
+capture tt setup       +16.885  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[6] to
+                                g_lane[4].u_map_buffer.stage_word_q[6]$_DFFE_PP_/D
+capture tt hold         +0.202  g_lane[0].u_parser.file_value[9]$_DFFE_PP_/Q to
+                                g_lane[3].u_ingress.capture_tod_q[45]$_DFF_P_/SCD
+capture ff setup       +17.505  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[7] to
+                                g_lane[4].u_map_buffer.stage_word_q[7]$_DFFE_PP_/D
+capture ff hold         +0.085  g_lane[0].u_parser.file_value[9]$_DFFE_PP_/Q to
+                                g_lane[3].u_ingress.capture_tod_q[45]$_DFF_P_/SCD
 ====================  ========  ======================================================
 
 Open items
@@ -366,6 +408,4 @@ Open items
   generated or simulated on the netlist.
 * The Liberty models leave out the exceptions with ``-to`` (the 10 ns bound to ``scan_out`` and
   the bounds on clock crossings), so they are tighter than the block on those paths.
-* The supply pins are named ``VDD`` and ``VSS`` in every view, not ``vccd1`` and ``vssd1`` as the
-  SRAMs and the chip name them, so the chip's LVS and grid connection must map the names.
 * Timing that involves an SRAM rests on typical-only views (above).

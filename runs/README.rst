@@ -53,6 +53,7 @@ d189ac5  2.0 trials gx12 to gx17     routed     +0.824      0         +0.110    
 dfa02c4  2.0 trial gx18, dropped     routed     -0.094      -0.094    +0.075    n/a        0      n/a         clock_gating.rst
 89e2c11  2.0 whole sign-off g20c     sign-off   +0.802      0         +0.085    n/a        0      1.311       clock_gating.rst
 ad5aab6  2.0 sign-off g20d, clone    sign-off   +0.802      0         +0.085    n/a        0      1.311       clock_gating.rst
+98a4b2b  whole sign-off rel20, 2.0   sign-off   +0.802      0         +0.085    n/a        0      1.311       clock_gating.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route

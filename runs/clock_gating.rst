@@ -5,8 +5,8 @@ Release 2.0 is a new base layout of release 1.3's function (the patched RTL) in 
 banks are clocked through gates. Release 1.4 clocks 10,749 enable flops on every edge as scan flops
 with an enable, and on the sign-off workload 167 mW of its 292.848 mW is the clock network
 (52.254 mW) and the registers (115.094 mW). Its recovery showed that resizing cannot move that.
-Release 2.0 is not yet declared: the figures below come from development runs in ``build/gated``,
-named where they are given.
+The figures below come from development runs in ``build/gated``, named where they are given, and
+from the release run ``rel20`` (`Release run rel20`_), which built the same layout byte for byte.
 
 Where gating pays
 -----------------
@@ -263,5 +263,30 @@ GDS (seven minutes of stages) with the same final DEF and netlist, byte for byte
 ``record`` check finding all 18 figures equal to g20c's row in ``runs/signoff.csv`` (47 minutes in
 all). The lock check does not apply in a clone outside the project's folder.
 
-Not yet done: a release run (``make signoff`` in a clean checkout with 2.0 as the shipped design),
-the hand-off of 2.0 as the shipped views (doc/integration.rst), and CI on 2.0.
+Release run rel20
+-----------------
+
+Run ``rel20`` was the release: ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of
+commit ``98a4b2b`` with an empty build folder and an empty environment, with 2.0 as the shipped
+design. It took 63 minutes: the 2.0 flow from the patched synthesis to the hand-off views and
+pictures (10 minutes, the floorplan reading release 1.4's pins from ``constraints/pins.def``),
+release 1.4's chain to its recovered layout for the frozen check (11 minutes) and its LEF for the
+supply pin check, the sign-off run (39 minutes, DRC the longest of its checks) with the own checks
+beside it, and the read-back of the views. Release 1.4's own sign-off was not run again.
+
+* Sign-off: ``SIGNOFF PASS oboe_gmp-gated: 30 passed; not applicable: rebuilt, levels, faults,
+  record``, lock included. Every figure equals g20c's; ``--record`` rewrote the configuration's row
+  in ``runs/signoff.csv`` with the same values.
+* The final DEF and netlist are byte for byte g20c's and g20d's.
+* Own checks: floorplan and scan 14 of 14 (utilization 54.2%, chains of 1,634 or 1,635 flops),
+  scan flush 16 of 16, the clock report (limits met in every mode and corner), capture crossings
+  (worst +0.085 ns at ff in the whole design, +0.149 ns across domains), supply pins (142 met5
+  ports a net in DEF and LEF, equal to release 1.4's), restart phase 60 ns, four-state, residence
+  margin 14 cycles and read-to-pin 32 cycles.
+* Read-back of the hand-off views: every slack within 15.5 ps of sign-off, SPEF within 0.01%.
+* Afterwards in the same worktree: ``make release14-check`` (release 1.4's seven digests and the
+  pin file), ``make equivalence-gated`` (EQUIVALENT in 24 s and 3 s) and ``make bench-cases`` (12
+  of 12) passed.
+
+With that, release 2.0 is declared and shipped: ``make flow``, ``make signoff``, ``make handoff``
+and CI build and check it, and release 1.4's chain keeps targets of its own (``release14-*``).

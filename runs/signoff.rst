@@ -424,3 +424,56 @@ Both are ``make gated-signoff`` in the development checkout, on the gated layout
 * ``g20d`` (commit ``ad5aab6``, a clean clone with an empty environment): ``SIGNOFF PASS
   oboe_gmp-gated: 30 passed; not applicable: lock, rebuilt, levels, faults``, on a final DEF and
   netlist identical to g20c's, with ``record`` 18 of 18 against g20c's figures.
+
+Release 2.0: rel20
+------------------
+
+``rel20``, the release: ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of commit
+``98a4b2b`` with an empty build folder and an empty environment, 63 minutes in all, with release 2.0
+as the shipped design (runs/clock_gating.rst). ``SIGNOFF PASS oboe_gmp-gated: 30 passed; not
+applicable: rebuilt, levels, faults, record``. Lock 2 of 2, frozen 5 of 5 against release 1.4's
+final DEF as rebuilt in the same run, goals 6 of 6 (power 255.377 mW against at most 258.65, cell
+area 1,311,468 um2 against at most 1,366,094), slack 72 of 72 with the figures of g20c, clocks 39
+of 39, DRC, LVS, routing and antennas clean, IR drop 0.16%. Every project check of ``make
+signoff`` and the read-back of the hand-off views passed. Release 1.4's sign-off was not run
+again; its chain was rebuilt to its final DEF, equal to ``rel16``'s (``make release14-check``).
+
+Excerpt of its log (``build/gated/signoff/signoff.log``), one line a check, in the order they ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  bench        24 of 24 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 240 s
+   PASS  grid         7 of 7 items passed, 266 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  frozen       5 of 5 items passed, 491 s
+   PASS  antenna      1 of 1 items passed, 560 s
+   PASS  placement    4 of 4 items passed, 619 s
+   PASS  parasitics   3 of 3 items passed, 714 s
+   PASS  gatesim      24 of 24 items passed, 716 s
+   PASS  electrical   28 of 28 items passed, 719 s
+   PASS  macros       11 of 11 items passed, 737 s
+   PASS  slack        72 of 72 items passed, 743 s
+   PASS  corners      15 of 15 items passed, 745 s
+   PASS  mutants      2 of 2 items passed, 810 s
+   PASS  crossings    12 of 12 items passed, 844 s
+   PASS  exceptions   3 of 3 items passed, 1059 s
+   PASS  constrained  26 of 26 items passed, 1061 s
+   PASS  clocks       39 of 39 items passed, 1062 s
+   PASS  sdc          41 of 41 items passed, 1062 s
+   PASS  rtl          7 of 7 items passed, 1074 s
+   PASS  power        11 of 11 items passed, 1096 s
+   PASS  ir           2 of 2 items passed, 1297 s
+   PASS  routing      6 of 6 items passed, 1336 s
+   PASS  lvs          11 of 11 items passed, 1514 s
+   PASS  drc          3 of 3 items passed, 2323 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oboe_gmp-gated: 30 passed; not applicable: rebuilt, levels, faults, record
