@@ -153,3 +153,13 @@ With the expected place one word off it fails (seed 2, both runs).
 ``make bench-seeds`` on the patch of commit ``74e6eb1``: 1,200 of 1,200 runs passed, every run
 100 of 100 seeds. ``make bench-cases`` and CI run the cases of tests/cases/bench_seeds.txt on the
 patched copy.
+
+Release 2.1
+-----------
+
+From release 2.1 the bench is the one in ``tb/`` and ``model/`` again, with release 2.1's mends
+and their checks. ``scripts/bench_seeds --first 1 --last 100 --jobs 3`` at commit ``b39fcff``
+(release 2.1's RTL, with the bench and model of ``18bd5bc`` and ``cff1d26``): 1,200 of 1,200 runs
+passed, every run 100 of 100 seeds, 3,897 s of simulation in all and at most 9.8 s a run. The
+workload's worst read-to-pin time was 32 cycles at 41 seeds and 33 at 59, and the lowest lane's
+rate 1.25006 Gbaud at 95 seeds and up to 1.25015 at the others.
