@@ -42,6 +42,9 @@ Outline, pins, abstract    unchanged: the die, every signal pin's layer, box and
                            project's pin checks compare the final DEF with both). The LEF
                            abstract's obstructions and antenna figures follow the new wiring
 Test interface             unchanged: 16 chains, the same ports and modes
+Stand-alone SDC            func now propagates every clock. Earlier func SDCs, release 2.0's
+                           among them, left rx_clk and hclk ideal, which hid a removal check
+                           on lane 1's rx_clk 80 ps tighter than their hold figure
 =========================  ===================================================================
 
 Views
@@ -320,8 +323,8 @@ at ss came out 95 ps high, shift setup 619 ps high and the SPEF 18.5% low. With
 Figures of release 2.1
 ----------------------
 
-These figures are from release 2.1, the layout that ``make`` builds from commit ``7ccd9cb``
-(sign-off run ``rel21``, every stage built in that run). Pins, pin order and outline are release
+These figures are from release 2.1, the layout that ``make`` builds from commit ``553e8c0``
+(sign-off run ``rel23``, every stage built in that run). Pins, pin order and outline are release
 1.4's and the supply pins release 2.0's (the project's pin checks). Slack is the worst of each
 check in sign-off's own timer sessions, from their reports. Insertion delays are from
 ``scripts/clock_report`` on the hand-off SPEF, which is sign-off's extraction.
@@ -331,21 +334,25 @@ Item                                 Figure
 ===================================  ==================================================
 Worst setup slack, func              +0.725 ns (ss, the 10 ns bound from ``rst_n`` to a
                                      lane's reset bypass; between core_clk registers
-                                     +0.809), +2.632 (tt), +3.289 (ff); recovery
-                                     +1.539 ns (ss)
-Worst hold slack, func               +0.503 ns (ss), +0.238 (tt), +0.125 (ff); removal
-                                     +0.152 ns (ff)
-Worst setup slack, shift             +15.354 ns (ss), +16.918 (tt), +17.496 (ff);
-                                     recovery +16.289 ns (ss)
-Worst hold slack, shift              +0.281 ns (ss), +0.130 (tt), +0.080 (ff)
-Worst setup slack, capture           +15.354 ns (ss), +16.918 (tt), +17.496 (ff)
-Worst hold slack, capture            +0.281 ns (ss), +0.130 (tt), +0.080 (ff); no
+                                     +0.809), +2.632 (tt), +3.288 (ff); recovery
+                                     +1.518 ns (ss)
+Worst hold slack, func               +0.504 ns (ss), +0.257 (tt), +0.127 (ff); removal
+                                     +0.129 ns (ff)
+Worst setup slack, shift             +15.354 ns (ss), +16.917 (tt), +17.495 (ff);
+                                     recovery +16.288 ns (ss)
+Worst hold slack, shift              +0.282 ns (ss), +0.130 (tt), +0.080 (ff)
+Worst setup slack, capture           +15.354 ns (ss), +16.917 (tt), +17.495 (ff)
+Worst hold slack, capture            +0.282 ns (ss), +0.130 (tt), +0.080 (ff); no
                                      crossing below +0.080 ns (ff)
-core_clk insertion, ss               3.765 to 4.210 ns, skew 0.445 ns
-rx_clk insertion, ss                 1.395 to 2.086 ns, skew at most 0.182 ns
-hclk insertion, ss                   2.716 to 2.775 ns, skew 0.059 ns
-scan_clk insertion, ss               6.632 to 7.164 ns, skew 0.531 ns (shift and
+core_clk insertion, ss               3.765 to 4.210 ns, skew 0.444 ns
+rx_clk insertion, ss                 1.395 to 2.086 ns, skew at most 0.162 ns
+hclk insertion, ss                   2.715 to 2.775 ns, skew 0.059 ns
+scan_clk insertion, ss               6.632 to 7.164 ns, skew 0.532 ns (shift and
                                      capture)
+Clock slew at registers, tt          at most 130.5 ps (limit 150)
+Power, bench workload, tt            263.3 mW, 50 mW of it the SRAMs' flat figure
+                                     (estimate; 255.4 mW in release 2.0)
+Static IR drop                       0.17% (3 mV) on ``vccd1``, 0.16% on ``vssd1``
 Restart                              lane reset asserted at most 60 ns (6 core cycles)
                                      after the last rx_clk edge, at every phase (limit 8
                                      cycles); the lane maps again within the derived
@@ -353,8 +360,6 @@ Restart                              lane reset asserted at most 60 ns (6 core c
                                      model (bench run ``restart``)
 Scan                                 16 chains of 1,669 or 1,670 flops, all flushed at
                                      25 MHz on the final netlist
-Clock slew at registers, tt          170.5 ps at four rx-side registers of lane 1, over
-                                     the 150 ps limit (open); 132 ps in release 2.0
 ===================================  ==================================================
 
 The worst path of each setup and hold check, from sign-off's timer sessions:
@@ -364,37 +369,37 @@ Check                 ns        Path
 ====================  ========  ======================================================
 func ss setup           +0.725  rst_n to
                                 g_lane[1].u_frontend.u_rx_reset.u_bypass/A1
-func ss hold            +0.503  u_tod_spine.egress_q[113]$_DFF_P_/Q to
+func ss hold            +0.504  u_tod_spine.egress_q[113]$_DFF_P_/Q to
                                 g_lane[3].u_correction.egress_tod_q[49]$_DFF_P_/D
 func tt setup           +2.632  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
                                 g_lane[4].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-func tt hold            +0.238  g_lane[1].u_frontend.u_rx_reset.stage_q[0]$_DFF_PN0_/Q to
-                                g_lane[1].u_frontend.u_rx_reset.stage_q[1]$_DFF_PN0_/D
-func ff setup           +3.289  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
+func tt hold            +0.257  g_lane[2].u_correction.s6_chars_q[12]$_DFFE_PP_/Q to
+                                g_lane[2].u_transcoder.gather_chars_q[66]$_DFFE_PP_/D
+func ff setup           +3.288  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
                                 g_lane[0].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
-func ff hold            +0.125  g_lane[1].u_frontend.u_rx_reset.stage_q[0]$_DFF_PN0_/Q to
-                                g_lane[1].u_frontend.u_rx_reset.stage_q[1]$_DFF_PN0_/D
+func ff hold            +0.127  g_lane[3].u_ingress.word_moved$_DFFE_PP_/Q to
+                                g_lane[3].u_parser.s1_moved_q$_DFF_P_/D
 shift ss setup         +15.354  scan_lockup_15_1/Q to
                                 u_regs.mirror_q[722]$_DFF_P_/SCD
-shift ss hold           +0.281  u_regs.snapshot_q[616]$_DFF_P_/Q to
+shift ss hold           +0.282  u_regs.snapshot_q[616]$_DFF_P_/Q to
                                 u_regs.mirror_q[616]$_DFF_P_/D
-shift tt setup         +16.918  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
+shift tt setup         +16.917  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
                                 g_lane[4].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
 shift tt hold           +0.130  u_regs.snapshot_q[616]$_DFF_P_/Q to
                                 u_regs.mirror_q[616]$_DFF_P_/D
-shift ff setup         +17.496  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
+shift ff setup         +17.495  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
                                 g_lane[0].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
 shift ff hold           +0.080  g_lane[1].u_parser.file_value[24]$_DFFE_PP_/Q to
                                 g_lane[1].u_parser.field_value_q[15]$_DFFE_PP_/SCD
 capture ss setup       +15.354  scan_lockup_15_1/Q to
                                 u_regs.mirror_q[722]$_DFF_P_/SCD
-capture ss hold         +0.281  u_regs.snapshot_q[616]$_DFF_P_/Q to
+capture ss hold         +0.282  u_regs.snapshot_q[616]$_DFF_P_/Q to
                                 u_regs.mirror_q[616]$_DFF_P_/D
-capture tt setup       +16.918  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
+capture tt setup       +16.917  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
                                 g_lane[4].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
 capture tt hold         +0.130  u_regs.snapshot_q[616]$_DFF_P_/Q to
                                 u_regs.mirror_q[616]$_DFF_P_/D
-capture ff setup       +17.496  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
+capture ff setup       +17.495  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
                                 g_lane[0].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
 capture ff hold         +0.080  g_lane[1].u_parser.file_value[24]$_DFFE_PP_/Q to
                                 g_lane[1].u_parser.field_value_q[15]$_DFFE_PP_/SCD
@@ -410,3 +415,7 @@ Open items
 * The Liberty models leave out the exceptions with ``-to`` (the 10 ns bound to ``scan_out`` and
   the bounds on clock crossings), so they are tighter than the block on those paths.
 * Timing that involves an SRAM rests on typical-only views (above).
+* Release 2.1 is not signed off: the workload's power, 263.3 mW, is over the project's goal of
+  258.65 mW. Every other sign-off check passed.
+* The mended func SDC was written again in the release run's build and read back there with every
+  slack equal to sign-off's; the release run itself wrote the old one.

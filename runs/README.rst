@@ -59,6 +59,10 @@ d9f088b  2.0 again, run base20       sign-off   +0.802      0         +0.085    
 0b19f9f  2.1 trial, and items 1 4    routed     +0.157      0         +0.049    n/a        0      1.426       release_2.1.rst
 6ce015b  2.1 trial, all items        routed     +0.582      0         +0.103    n/a        0      1.424       release_2.1.rst
 7ccd9cb  whole sign-off rel21, 2.1   sign-off   +0.725      0         +0.080    n/a        n/a    1.424       release_2.1.rst
+b39fcff  whole sign-off rel22        sign-off   +0.725      0         +0.080    n/a        0      1.350       release_2.1.rst
+b39fcff  bench, seeds 1 to 100       bench      n/a         n/a       n/a       n/a        n/a    n/a         bench_seeds.rst
+553e8c0  whole sign-off rel23, 2.1   sign-off   +0.725      0         +0.080    n/a        0      1.350       release_2.1.rst
+17878e2  bench, coverage, mutants    sign-off   n/a         n/a       n/a       n/a        n/a    n/a         release_2.1.rst
 =======  ==========================  =========  ==========  ========  ========  =========  =====  ==========  ==========================
 
 The overflow column counts tracks over the global router's adjusted capacity in the route

@@ -111,3 +111,15 @@ The trunk meets the aims of the specification at the slow corner, 4.0 ns of inse
 of skew, with the SRAM clock pins on taps of their own and balanced with the registers. It has a
 quarter fewer clock cells and 4% less clock power, but 0.007 mm2 more clock cell area, which the
 strong trunk cells, the delay cells of the balance and the gate copies take.
+
+Leaves split in the ECO
+-----------------------
+
+Release 2.1's first layout (run ``rel21``) put one rx_clk leaf inverter of lane 1 between three
+registers beside the core and one beside the lane, 840 um apart, and sign-off read 170.5 ps of
+clock slew at tt there. The ECO stage now gives such a leaf a copy of its driver for each group of
+loads that stands more than 200 um from the rest, on the same input net, so depth and polarity
+stay the same (``flow/eco.tcl``, runs/release_2.1.rst). In run ``rel22`` the lane 1 registers read
+53 and 61 ps, the design's worst 130.5 ps, and rx_clk_1's insertion at ss stayed at 1.395 to
+1.525 ns.
+

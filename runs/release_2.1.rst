@@ -151,5 +151,96 @@ meets at a frame's ``/S/`` now aligns on that frame, which seed 10 of ``ptp_head
 ``cff1d26`` (the model holds a lane's synchronization at loss while MAP_ENABLE is 0, as the
 specification states). With them every bench run passed at seeds 1 to 4, 48 of 48.
 
-Not run on release 2.1: the bench at seeds 1 to 100 (``make bench-seeds``), and the sign-off
-with the two later commits' bench.
+Clock slew at lane 1's rx registers (runs rel22 and rel23)
+----------------------------------------------------------
+
+The four registers that missed in ``rel21`` hang on one rx_clk leaf of lane 1, a ``clkinv_16``
+that the tree builder placed at (1008.8, 1743.5) um between its loads: three registers of the
+clock monitor stand beside the core at x = 1097 to 1113 um, and the rx reset synchronizer's second
+stage beside the lane at x = 236 um, 840 um away. The flow's nominal extraction read 149 ps at the
+pin and sign-off 170.5 ps, while on short leaves the flow reads up to 10 ps more than sign-off.
+Release 2.0's worst was 132 ps.
+
+The ECO stage now reads the typical Liberty and the nominal extraction rules, and lists every
+register clock pin over 125 ps there, a margin for that difference. A leaf whose loads form groups
+more than 200 um apart gets a copy of its driver, the same cell on the same input net, at the
+centre of each group but the nearest, and the driver moves to the centre of the group it keeps.
+A leaf of one group is left alone, and so is one driven by a clock gate. On ``rel21``'s routed
+database this split lane 1's leaf and nothing else (31 leaves read 125 to 140 ps in the flow and
+are single groups). The stage took 759 s instead of 151 s.
+
+==================================================  ============  ============
+Figure (sign-off, tt unless named)                  rel21         rel22
+==================================================  ============  ============
+Worst clock slew at a register                      170.5 ps      130.5 ps
+Lane 1 reset synchronizer, second stage             170.5 ps      52.6 ps
+Lane 1 monitor registers and ``rx_toggle``          166.5 ps      61.4 ps
+rx_clk_1 insertion at ss (clock report)             1.395-1.525   1.395-1.525
+Worst func removal, ff                              +0.152 ns     +0.129 ns
+Worst func recovery, ss                             +1.539 ns     +1.518 ns
+==================================================  ============  ============
+
+``rel22`` is ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of ``b39fcff``. Its
+``clocks`` check passed every item but one, which asked for the pending row to go, and every
+other check passed but ``goals``: the workload's power is 263.29 mW against 258.65 mW. ``drc``
+passed (236 rules, 5,442 s into the run) and so did ``routing``, ``lvs`` and ``ir`` (0.17%, 3 mV).
+Cell area is 1,350,200 um2 against the goal of 1,366,093.
+
+The power goal was set in release 2.0 from its gating prediction (245.691 mW and an allowance of
+12.958 mW). Sign-off's power tables give the instances 213.29 mW in ``rel22`` against 205.38 mW in
+``base20``, with the same 50 mW of macro power on top:
+
+==========================  ==========  ==========  =========
+Instances (sign-off, tt)    2.0 (mW)    2.1 (mW)    change
+==========================  ==========  ==========  =========
+Flops                       75.50       78.47       +2.96
+SRAMs (Liberty)             46.50       46.50       0
+Clock buffers, inverters    39.40       40.13       +0.73
+Data buffers, inverters     23.29       25.74       +2.46
+Other logic                 11.94       13.51       +1.57
+Clock gates                 8.28        8.41        +0.12
+==========================  ==========  ==========  =========
+
+By module, the GMP engines rose 2.44 mW and the cells outside any module (trees, repair buffers)
+4.82 mW, 0.76 of it in 204 more balance delay cells. The row stands in ``signoff/pending``; no
+recovery has been tried yet.
+
+Release run rel23
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of ``553e8c0``, which differs from
+``b39fcff`` only in ``signoff/pending`` (the clock-slew row went), with an empty build folder and
+an empty environment, beside CI and the later bench's partial run. The layout is ``rel22``'s: the
+final DEF is byte for byte the same, and so is every sign-off figure but the RTL simulation's
+time.
+
+* Sign-off: ``SIGNOFF FAIL oboe_gmp-gated (not signed off): 28 passed; failed: goals``, the power
+  alone (263.29 mW against 258.65). ``clocks`` passed 39 of 39, ``drc`` 3 of 3 at 5,625 s. With the
+  power row of ``signoff/pending`` (commit ``88b2a97``) every failure is pending.
+* Own checks of ``make signoff``, all PASS: floorplan 14 of 14 (utilization 54.7%), scan flush 16
+  of 16, clock report (core_clk 3.765 to 4.210 ns at ss, skew 0.444; rx_clk at most 2.086 ns, skew
+  at most 0.162), capture crossings (worst +0.080 ns at ff), signal and supply pins, restart phase
+  60 ns, four-state, residence margin 14 cycles over 2,525 fields with a worst read-to-pin of 32.
+* The read-back of the hand-off views failed: func ss hold read 0.504 ns against sign-off's 0.424,
+  a removal check on lane 1's rx_clk. The stand-alone func SDC set ``set_propagated_clock`` after
+  core_clk alone, so every rx_clk and hclk was ideal in it, as in every func SDC since the
+  stand-alone SDCs came in (``a0a3f9a``). ``7ca07da`` mends the SDC and makes the read-back fail
+  on an ideal clock. On ``rel23``'s build the new read-back failed on the old SDC, and after
+  ``make handoff`` wrote the SDCs again with the mended script it passed with every slack equal to
+  sign-off's. The SDCs were written again in that build only; the release run has not been
+  repeated.
+* Mutants 26 of 30 (86.7%) and 15 of 20 (75%), as in ``rel21``.
+
+CI (``.ci/run`` in a clean clone of ``17878e2``, empty environment, beside ``rel23``):
+``ci: every check passed or is listed in signoff/pending`` in about 92 minutes, over the 30-minute
+aim because ``rel23`` shared the machine.
+
+Later bench
+-----------
+
+``e5d0306`` and ``17878e2`` add checks to bench runs ``scan_mode`` and ``ptp_headers`` that catch
+mutants 0, 92 and 97 (README, open items). ``signoff run --only bench,coverage,mutants`` at
+``17878e2`` (run ``mutchk``): bench 24 of 24, lines 99.48%, branches 99.39%, mutants 27 of 30 (90%)
+and 17 of 20 of the control draw (85%). The survivors are 1, 22, 28, 91, 101 and 108.
+``make bench-seeds`` at ``b39fcff``, before these checks, passed 1,200 of 1,200 runs
+(runs/bench_seeds.rst).

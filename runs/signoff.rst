@@ -520,3 +520,52 @@ ended:
    PASS  lvs          11 of 11 items passed, 3156 s
    PASS  ir           2 of 2 items passed, 3170 s
    PASS  routing      6 of 6 items passed, 3614 s
+
+Release 2.1: rel22 and rel23
+----------------------------
+
+``rel22``: ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of commit ``b39fcff``, the
+ECO stage with its leaf split (runs/release_2.1.rst). ``clocks`` passed every item but the one
+that asked for the clock-slew row of ``signoff/pending`` to go, and ``goals`` failed on the
+power. Excerpt of its log:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 832 s
+   PASS  bench        24 of 24 items passed, 920 s
+   PASS  gatesim      24 of 24 items passed, 2065 s
+   PASS  mutants      2 of 2 items passed, 2202 s
+   PASS  power        11 of 11 items passed, 2285 s
+   PASS  slack        72 of 72 items passed, 2366 s
+   FAIL  clocks       39 of 40 items passed, 3262 s
+           fail pending/slew/*: nothing fails under the pending row oboe_gmp-gated:clocks:slew/*: remove the row
+   PASS  lvs          11 of 11 items passed, 3291 s
+   PASS  ir           2 of 2 items passed, 3468 s
+   PASS  routing      6 of 6 items passed, 3874 s
+   PASS  drc          3 of 3 items passed, 5442 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail power_mw: 263.29 (at most 258.65)
+   SIGNOFF FAIL oboe_gmp-gated (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+``rel23``: the same in a clean worktree of ``553e8c0``, where the clock-slew row is gone. The
+layout and every figure are ``rel22``'s. Excerpt:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 1114 s
+   PASS  bench        24 of 24 items passed, 1462 s
+   PASS  gatesim      24 of 24 items passed, 2055 s
+   PASS  mutants      2 of 2 items passed, 2398 s
+   PASS  power        11 of 11 items passed, 2506 s
+   PASS  slack        72 of 72 items passed, 2672 s
+   PASS  lvs          11 of 11 items passed, 3354 s
+   PASS  clocks       39 of 39 items passed, 3550 s
+   PASS  ir           2 of 2 items passed, 3709 s
+   PASS  routing      6 of 6 items passed, 4085 s
+   PASS  drc          3 of 3 items passed, 5625 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail power_mw: 263.29 (at most 258.65)
+   SIGNOFF FAIL oboe_gmp-gated (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff/pending`` lists the power from ``88b2a97`` on, so the same results now read SIGNOFF
+OPEN. ``runs/signoff.csv`` holds ``rel23``'s figures.
