@@ -582,10 +582,14 @@ module ptp_correction
   logic [8:0]  fcs_char0;
   logic [8:0]  fcs_char1;
 
-  // A field cut or a checksum tagged in the /T/ word itself shows only in cf_cut and s3_cksum_q, not yet in
-  // cut_q and edited_q
-  assign fcs_enable = s5_valid_q && s4_valid_q && s3_valid_q && (edited_q || s3_cksum_q) && !cut_q && !cf_cut
-                   && cf_left_q == '0;
+  // The /T/ word's own tags and cut show only in s3_cf_q, s3_cksum_q and cf_cut, not yet in edited_q and
+  // cut_q. A word with an SFD starts a new frame, so the earlier frame's state does not count there.
+  logic frame_edited;
+  logic frame_cut;
+
+  assign frame_edited = s3_cf_q || s3_cksum_q || (edited_q && !frame_start);
+  assign frame_cut = cf_cut || (cut_q && !frame_start);
+  assign fcs_enable = s5_valid_q && s4_valid_q && s3_valid_q && frame_edited && !frame_cut && cf_left_q == '0;
   assign fcs_start0 = fcs_enable && s3_term_q[0];
   assign fcs_start1 = fcs_enable && s3_term_q[1];
   assign fcs_crc = fcs_start0 ? crc_before_q : crc_middle_q;
