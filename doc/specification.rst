@@ -381,7 +381,7 @@ cksum       the word that holds the first byte of the UDP checksum of every IPv4
             frame to port 319 (known two words earlier, before messageType)
 cf          the word that holds correctionField byte 0 of an event message that has a
             timestamp, when PTP correction is enabled for the lane, and over IPv6 only
-            when the UDP length is at least 8 + messageLength + 2
+            when the UDP length is at least 8 + messageLength + 2 and at least 34
 v6trail     the word that holds the first of the two octets that IEEE 1588 Annex E
             appends to a message over UDP and IPv6, for a frame with a cf tag; the
             octets are the last two of the UDP payload
@@ -509,6 +509,10 @@ Other edits of the same frame:
   over the whole datagram, which the checksum field precedes. Its correctionField is not
   corrected, its UDP checksum stays as received, it is not counted in EVENTS, and its
   timestamp entry is dropped as for any frame without a cf tag.
+* The same holds for an IPv6 event message with a UDP length below 34, whose octets start
+  less than eight bytes after correctionField or lie inside it. The adjustment is ready
+  three cycles after the field's last word, and the octets must not arrive before it. Such a
+  message is malformed anyway, since the PTP header alone is 34 bytes.
 * A frame that had a cksum or cf tag and ends with ``/T/`` gets a new FCS: the Ethernet
   CRC-32 of its bytes as they leave, inverted in all 32 bits if the parser found the
   received FCS bad. Every other frame passes unchanged.

@@ -414,8 +414,9 @@ module lane_parser (
 
   assign tag_checksum = at_checksum && ipv4_udp && event_port_q;
   // Over IPv6 only a message with the Annex E octets is corrected, because only they keep the UDP
-  // checksum valid. trail_room_q settles two cycles after messageLength, no later than the word that
-  // holds correctionField byte 0.
+  // checksum valid. The octets must start at least eight bytes after correctionField (UDP length 34),
+  // so that the correction stage has summed the new field before they arrive. trail_room_q settles two
+  // cycles after messageLength, no later than the word that holds correctionField byte 0.
   assign tag_cf = at_field_start && (ipv4_udp || (ipv6_udp && trail_room_q)) && event_port_q && event_message_q
                && frame_has_ts_q && ptp_enable;
   assign tag_trail = at_trail && frame_cf_q && ipv6_udp && trail_room_q;
@@ -564,7 +565,7 @@ module lane_parser (
   always_ff @(posedge core_clk) begin
     trail_odd_q <= udp_length_q[0];
     trail_pair_q <= {1'b0, udp_length_q[15:1]} - 16'(!(udp_length_q[0] && s2_odd_frame_q));
-    trail_room_q <= ({1'b0, udp_length_q} >= {1'b0, message_length_q} + 17'd10);
+    trail_room_q <= ({1'b0, udp_length_q} >= {1'b0, message_length_q} + 17'd10) && udp_length_q >= 16'd34;
   end
 
   // CRC
