@@ -743,8 +743,14 @@ superblock that a row start splits from the block before. An SFD in word 3 gives
 = 32. When the SFD is followed in its block by data only, as in any frame longer than its
 preamble, ``q`` is the SFD's place in the block and the worst is 40. The testbench and the
 residence margin check fail above 44. A lane that stops mapping (MAP_ENABLE cleared, a lane reset
-or a loss of code-group synchronization) keeps its look-ahead words until it maps again, and LATENCY then counts that wait too, up
-to 255.
+or a loss of code-group synchronization) drops its look-ahead words and the SFDs in flight with
+the rest of its mapping state, so no wait outside mapping is counted.
+
+Every SFD counts, however many are in flight. Runts of two words put up to one SFD in every
+second word, which can be a dozen SFDs within 44 cycles. The correction stage therefore keeps one
+bit for each cycle of age, up to 49 cycles, and marks in it the SFDs that have been read and
+have not yet left. The oldest mark gives the age of the SFD that leaves. An SFD that outgrew the
+49 cycles, which the bound above rules out, would set LATENCY to 255.
 
 Area, floorplan and clocks
 --------------------------

@@ -686,55 +686,70 @@ module ptp_correction
   assign events = events_q;
 
   // SFD read to egress, worst case
-  // Each SFD in flight has a saturating age that starts at 2, the cycles since its read address was registered.
-  // Both SFDs of a word pop at the word's egress, and the older one, at the head, has the larger age.
-  localparam int AGE_SLOTS = 4;
-  logic [8*AGE_SLOTS-1:0] age_q;
-  logic [1:0]             age_write_q;
-  logic [1:0]             age_read_q;
-  logic [2:0]             age_count_q;
-  logic                   age_push;
-  logic                   age_pop;
-  logic [1:0]             age_pops;
-  logic [7:0]             age_head;
-  logic [7:0]             worst_q;
+  // Bit i of in_flight_q marks an SFD read i + 2 cycles ago that has not reached the east output register.
+  // SFDs leave in order, so the highest bit is the oldest, and a word whose two SFDs leave together drops
+  // the two highest. While the lane maps, no SFD is older than 44 cycles, and the register spans 49. An SFD
+  // that would outgrow it reads 255, so LATENCY never reads low.
+  localparam int AGE_SPAN = 48;
 
-  assign age_push = read_valid && read_fresh && in_sof && age_count_q != 3'(AGE_SLOTS);
-  assign age_pop = egress_now && age_count_q != '0;
-  assign age_pops = egress_sfd == 2'b11 && age_count_q > 3'd1 ? 2'd2 : {1'b0, age_pop};
-  assign age_head = age_q[8*int'(age_read_q) +: 8];
+  logic [AGE_SPAN-1:0] in_flight_q;
+  logic [AGE_SPAN-1:0] oldest;
+  logic [AGE_SPAN-1:0] second;
+  logic [AGE_SPAN-1:0] above;
+  logic [AGE_SPAN-1:0] above_second;
+  logic [5:0]          oldest_index;
+  logic [AGE_SPAN-1:0] in_flight_next;
+  logic                age_push;
+  logic                age_pop;
+  logic                age_lost;
+  logic [7:0]          age_head;
+  logic [7:0]          worst_q;
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < AGE_SLOTS; i++) begin
-      if (age_push && age_write_q == 2'(i)) begin
-        age_q[8*i +: 8] <= 8'd2;
-      end else if (age_q[8*i +: 8] != 8'hFF) begin
-        age_q[8*i +: 8] <= age_q[8*i +: 8] + 8'd1;
-      end
+  assign age_push = read_valid && read_fresh && in_sof;
+  assign age_pop = egress_now && in_flight_q != '0;
+
+  always_comb begin
+    above = '0;
+    above_second = '0;
+    for (int i = AGE_SPAN - 2; i >= 0; i--) begin
+      above[i] = above[i+1] || in_flight_q[i+1];
+    end
+    oldest = in_flight_q & ~above;
+    for (int i = AGE_SPAN - 2; i >= 0; i--) begin
+      above_second[i] = above_second[i+1] || (in_flight_q[i+1] && !oldest[i+1]);
+    end
+    second = in_flight_q & ~oldest & ~above_second;
+
+    oldest_index = '0;
+    for (int i = 0; i < AGE_SPAN; i++) begin
+      oldest_index = oldest_index | (oldest[i] ? 6'(i) : 6'd0);
+    end
+    age_head = {2'd0, oldest_index} + 8'd2;
+
+    in_flight_next = in_flight_q;
+    if (egress_now) begin
+      in_flight_next = in_flight_next & ~oldest;
+    end
+    if (egress_sfd == 2'b11) begin
+      in_flight_next = in_flight_next & ~second;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      age_write_q <= '0;
-      age_read_q <= '0;
-      age_count_q <= '0;
-    end else if (lane_clear) begin
-      age_write_q <= '0;
-      age_read_q <= '0;
-      age_count_q <= '0;
-    end else begin
-      if (age_push) begin
-        age_write_q <= age_write_q + 2'd1;
-      end
-      age_read_q <= age_read_q + age_pops;
-      age_count_q <= age_count_q + {2'd0, age_push} - {1'b0, age_pops};
+  assign age_lost = in_flight_next[AGE_SPAN-1];
+
+  always_ff @(posedge core_clk) begin
+    if (lane_clear) begin
+      in_flight_q <= '0;
+    end else if (age_push || in_flight_q != '0) begin
+      in_flight_q <= {in_flight_next[AGE_SPAN-2:0], age_push};
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       worst_q <= '0;
+    end else if (age_lost && !lane_clear) begin
+      worst_q <= 8'hFF;
     end else if (age_pop && age_head > worst_q) begin
       worst_q <= age_head;
     end
@@ -789,6 +804,13 @@ module ptp_correction
       head_pop |-> head_ready_q && head_index_q == s3_index_q;
   endproperty
   assert property (entry_matches_tag);
+
+  // No SFD outgrows the age register.
+  property age_within_span;
+    @(posedge core_clk) disable iff (!core_rst_n || lane_clear)
+      !age_lost;
+  endproperty
+  assert property (age_within_span);
 
   // The trailing-octet adjustment has settled before the octets arrive.
   property trail_after_field;
