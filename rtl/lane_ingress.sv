@@ -3,14 +3,15 @@
 // The read side follows the synchronized Gray write pointer and hands on one FIFO word a
 // cycle. The clock monitor watches the synchronized rx toggle, asserts the lane reset when
 // it holds three times in a row and releases it after 16 four-cycle windows that each saw
-// it change. Each word read with an SFD mark captures the ToD, which two subtract stages turn
-// into the pin time of the SFD, by the word's early bit, before it enters a two-entry queue.
+// it change. For each word read with an SFD mark, two subtract stages turn the ToD of the read
+// edge into the pin time of the SFD, by the word's early bit, before it enters a two-entry queue.
 module lane_ingress (
   input  logic         core_clk,
   input  logic         core_rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_mode,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic         scan_en,
   input  logic [183:0] fifo_words,
   input  logic [3:0]   fifo_write_gray,
   output logic [3:0]   fifo_read_gray,
@@ -34,9 +35,8 @@ module lane_ingress (
   // Ingress latency in ToD units, 47 ns. The front end writes a marked word, and steps its
   // Gray write pointer, two rx periods (32 ns) after the pin register captured the raw word.
   // The first synchronizer register samples the step 0 to 10 ns later and the second one a
-  // cycle after that. The capture register takes the tap as the word is read, and the tap
-  // holds the time of that second edge, so the captured time is 10 to 20 ns after the step
-  // (mean 15 ns).
+  // cycle after that. The word is read at that second edge, and its time is 10 to 20 ns
+  // after the step (mean 15 ns).
   // An early SFD was captured one rx period before its word, so it costs another 16 ns.
   localparam logic [63:0] INGRESS_LATENCY = 64'd3080192;
   localparam logic [63:0] EARLY_LATENCY = INGRESS_LATENCY + 64'd1048576;
@@ -147,8 +147,9 @@ module lane_ingress (
   assign queue_flush = ts_pop && !ts_valid;
 
   // capture and first subtract
-  logic [63:0] capture_tod_q;
   logic        adjust_valid_q;
+  logic        adjust_load;
+  logic        adjust_clock;
   logic [63:0] adjust_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -161,9 +162,20 @@ module lane_ingress (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    capture_tod_q <= tod;
-    adjust_q <= capture_tod_q - (sfd_early ? EARLY_LATENCY : INGRESS_LATENCY);
+  // The tap gives the time of the current edge and advances by one cycle's ToD every edge, so one
+  // cycle after the read we take the tap less a cycle as the time of the read edge. The bank loads
+  // only for a marked word, which keeps the 64-bit subtract quiet between SFDs.
+  assign adjust_load = word_valid && sfd_mark;
+
+  clock_gate u_adjust_gate (
+    .clk(core_clk),
+    .enable(adjust_load),
+    .scan_en(scan_en),
+    .clk_gated(adjust_clock)
+  );
+
+  always_ff @(posedge adjust_clock) begin
+    adjust_q <= tod - (sfd_early ? EARLY_LATENCY + TOD_CYCLE : INGRESS_LATENCY + TOD_CYCLE);
   end
 
   // queue

@@ -12,6 +12,7 @@ module lane_parser (
   input  logic        core_rst_n,
   input  logic        lane_clear,
   input  logic        lane_hold,
+  input  logic        scan_en,
   input  logic        resync,
   input  logic        ptp_enable,
   input  logic        word_valid,
@@ -536,6 +537,22 @@ module lane_parser (
       frame_ts_q <= ts_value;
     end
 
+  end
+
+  // correctionField as it passes
+  logic field_load;
+  logic field_clock;
+
+  assign field_load = tag_cf || (field_open_q && (at_field_even || at_field_odd));
+
+  clock_gate u_field_gate (
+    .clk(core_clk),
+    .enable(field_load),
+    .scan_en(scan_en),
+    .clk_gated(field_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
     if (tag_cf) begin
       field_value_q <= {s2_even_byte_q, at_field_odd ? s2_odd_byte_q : 8'd0, 48'd0};
       field_index_q <= file_count_q;
@@ -638,7 +655,17 @@ module lane_parser (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The word only matters while write_valid is set, so it loads only with a valid word.
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk(core_clk),
+    .enable(s3_valid_q),
+    .scan_en(scan_en),
+    .clk_gated(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_word <= {3'd0, bad_frame, s3_index_q, s3_trail_q, s3_cf_q, s3_checksum_q, s3_eof_q,
                    s3_sof_q, s3_char1_q, s3_char0_q};
   end
@@ -669,19 +696,35 @@ module lane_parser (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      frames <= 32'd0;
       bad_fcs <= 16'd0;
       code_errors <= 16'd0;
     end else begin
       if (s1_valid_q && !lane_clear) begin
         code_errors <= code_errors + 16'(word_errors);
       end
-      if (s3_valid_q && s3_sof_q && !lane_clear) begin
-        frames <= frames + 32'd1;
-      end
       if (s3_valid_q && bad_frame && !lane_clear) begin
         bad_fcs <= bad_fcs + 16'd1;
       end
+    end
+  end
+
+  logic frame_count;
+  logic frames_clock;
+
+  assign frame_count = s3_valid_q && s3_sof_q && !lane_clear;
+
+  clock_gate u_frames_gate (
+    .clk(core_clk),
+    .enable(frame_count),
+    .scan_en(scan_en),
+    .clk_gated(frames_clock)
+  );
+
+  always_ff @(posedge frames_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frames <= 32'd0;
+    end else begin
+      frames <= frames + 32'd1;
     end
   end
 

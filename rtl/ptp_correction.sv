@@ -5,7 +5,7 @@
 // it. Stage 3 replaces the correctionField, clears the IPv4 UDP checksum and adjusts the IPv6 trailing
 // octets, stage 4 runs the CRC-32 with a history of states, and stage 5 puts a new FCS over the four
 // bytes before /T/. The filed entries of the lane are prefetched in filing order, and new_cf is
-// recomputed every cycle from the latest egress time and the entry at the head.
+// recomputed from the latest egress time and the entry at the head whenever either changes.
 module ptp_correction
   import oboe_pkg::*;
 (
@@ -155,7 +155,26 @@ module ptp_correction
   // cycle behind the ingress taps to match, so the captured value is already the egress time.
 
   // residence: the 64-bit subtract has this stage to itself
-  always_ff @(posedge core_clk) begin
+  // The difference only changes the cycle after either bank loads, so the bank loads only then.
+  logic new_cf_load_q;
+  logic new_cf_clock;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      new_cf_load_q <= 1'b0;
+    end else begin
+      new_cf_load_q <= head_load || egress_now;
+    end
+  end
+
+  clock_gate u_new_cf_gate (
+    .clk(core_clk),
+    .enable(new_cf_load_q),
+    .scan_en(scan_en),
+    .clk_gated(new_cf_clock)
+  );
+
+  always_ff @(posedge new_cf_clock) begin
     new_cf_q <= egress_tod_q - head_q;
   end
 
