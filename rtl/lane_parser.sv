@@ -694,24 +694,32 @@ module lane_parser (
 
   assign word_errors = 2'(s1_char0_q == CHAR_ERROR) + 2'(s1_char1_q == CHAR_ERROR);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bad_fcs <= 16'd0;
-      code_errors <= 16'd0;
-    end else begin
-      if (s1_valid_q && !lane_clear) begin
-        code_errors <= code_errors + 16'(word_errors);
-      end
-      if (s3_valid_q && bad_frame && !lane_clear) begin
-        bad_fcs <= bad_fcs + 16'd1;
-      end
-    end
-  end
-
+  // Each counter loads only when it counts, behind a gate of its own. The lane clear then reaches only
+  // the gate's enable, not the carry chain.
+  logic error_count;
+  logic bad_count;
   logic frame_count;
+  logic errors_clock;
+  logic bad_clock;
   logic frames_clock;
 
+  assign error_count = s1_valid_q && word_errors != 2'd0 && !lane_clear;
+  assign bad_count = s3_valid_q && bad_frame && !lane_clear;
   assign frame_count = s3_valid_q && s3_sof_q && !lane_clear;
+
+  clock_gate u_errors_gate (
+    .clk(core_clk),
+    .enable(error_count),
+    .scan_en(scan_en),
+    .clk_gated(errors_clock)
+  );
+
+  clock_gate u_bad_gate (
+    .clk(core_clk),
+    .enable(bad_count),
+    .scan_en(scan_en),
+    .clk_gated(bad_clock)
+  );
 
   clock_gate u_frames_gate (
     .clk(core_clk),
@@ -719,6 +727,22 @@ module lane_parser (
     .scan_en(scan_en),
     .clk_gated(frames_clock)
   );
+
+  always_ff @(posedge errors_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      code_errors <= 16'd0;
+    end else begin
+      code_errors <= code_errors + 16'(word_errors);
+    end
+  end
+
+  always_ff @(posedge bad_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bad_fcs <= 16'd0;
+    end else begin
+      bad_fcs <= bad_fcs + 16'd1;
+    end
+  end
 
   always_ff @(posedge frames_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin

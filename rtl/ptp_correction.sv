@@ -62,7 +62,8 @@ module ptp_correction
   logic        head_load;
   logic        head_pop;
 
-  assign ts_read_request = !lane_clear && !head_valid_q && !outstanding_q && ts_filed != fetch_count_q;
+  // A grant in a lane clear's first cycle is dropped on both sides
+  assign ts_read_request = !head_valid_q && !outstanding_q && ts_filed != fetch_count_q;
   assign ts_read_index = fetch_count_q[4:0];
   assign head_load = ts_read_valid && outstanding_q && !lane_clear;
 

@@ -56,8 +56,10 @@ module ts_store #(
   logic [LANES-1:0] write_eligible;
   logic [LANES-1:0] write_pick;
 
-  // a lane granted in this cycle still shows its old request, so it sits out one cycle
-  assign write_eligible = file_valid & ~write_grant_q & ~lane_clear;
+  // A lane granted in this cycle still shows its old request, so it sits out one cycle. A lane that
+  // clears can still win in the clear's first cycle, and its take is dropped, which keeps the lane
+  // clear off the arbiter.
+  assign write_eligible = file_valid & ~write_grant_q;
   assign write_pick = pick(write_eligible, write_above_q);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -135,7 +137,7 @@ module ts_store #(
   logic [LANES-1:0] read_eligible;
   logic [LANES-1:0] read_pick;
 
-  assign read_eligible = read_request & ~read_grant_q & ~lane_clear;
+  assign read_eligible = read_request & ~read_grant_q;
   assign read_pick = pick(read_eligible, read_above_q);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
