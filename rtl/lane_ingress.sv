@@ -19,6 +19,7 @@ module lane_ingress (
   input  logic [63:0]  tod,
   input  logic [15:0]  serdes_latency,
   output logic         lane_reset,
+  output logic         lane_reset_next,
   output logic [7:0]   restarts,
   output logic         word_valid,
   output logic [9:0]   code0,
@@ -64,6 +65,8 @@ module lane_ingress (
                    && (history_q[1] == history_q[2]);
   assign window_done = (window_phase_q == 2'd3);
   assign window_good = window_seen_q || toggle_change;
+  assign lane_reset_next = clock_held
+                        || (lane_reset && !(window_done && window_good && good_windows_q == 4'd15));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -78,14 +81,14 @@ module lane_ingress (
       window_phase_q <= window_phase_q + 2'd1;
       window_seen_q <= window_good && !window_done;
 
+      lane_reset <= lane_reset_next;
+
       if (clock_held) begin
-        lane_reset <= 1'b1;
         good_windows_q <= 4'd0;
       end else if (window_done) begin
         if (!window_good || !lane_reset) begin
           good_windows_q <= 4'd0;
         end else if (good_windows_q == 4'd15) begin
-          lane_reset <= 1'b0;
           good_windows_q <= 4'd0;
           restarts <= restarts + 8'd1;
         end else begin

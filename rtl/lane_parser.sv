@@ -21,6 +21,7 @@ module lane_parser (
   input  logic        sfd_mark,
   input  logic        word_moved,
   output logic        synced,
+  output logic        synced_next,
   output logic        ts_pop,
   input  logic        ts_valid,
   input  logic [63:0] ts_value,
@@ -110,7 +111,8 @@ module lane_parser (
     .char1(s1_char1_q),
     .word_valid(s1_valid_q),
     .word_moved(s1_moved_q),
-    .synced(synced)
+    .synced(synced),
+    .synced_next(synced_next)
   );
 
   // stage 2, frame following

@@ -16,7 +16,8 @@ module lane_sync (
   input  logic [8:0] char1,
   input  logic       word_valid,
   input  logic       word_moved,
-  output logic       synced
+  output logic       synced,
+  output logic       synced_next
 );
 
   import oboe_pkg::*;
@@ -113,17 +114,20 @@ module lane_sync (
   assign middle = sync_step(start, class0, 1'b0);
   assign next = sync_step(middle, class1, 1'b1);
 
-  // The synchronized flag has a register of its own, since it drives the lane hold
+  // The synchronized flag has a register of its own, and its next value goes out for the lane hold
+  assign synced_next = !lane_clear && (word_valid ? next[5:4] == STATE_SYNCED : synced);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       current_q <= {STATE_LOSS, 2'd0, 2'd0};
       synced <= 1'b0;
-    end else if (lane_clear) begin
-      current_q <= {STATE_LOSS, 2'd0, 2'd0};
-      synced <= 1'b0;
-    end else if (word_valid) begin
-      current_q <= next;
-      synced <= (next[5:4] == STATE_SYNCED);
+    end else begin
+      synced <= synced_next;
+      if (lane_clear) begin
+        current_q <= {STATE_LOSS, 2'd0, 2'd0};
+      end else if (word_valid) begin
+        current_q <= next;
+      end
     end
   end
 

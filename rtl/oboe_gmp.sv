@@ -111,7 +111,8 @@ module oboe_gmp #(
     logic [9:0]          code1;
     logic                sfd_mark;
     logic                word_moved;
-    logic                synced;
+    logic                synced_next;
+    logic                lane_reset_next;
     logic                ts_pop;
     logic                ts_valid;
     logic [63:0]         ts_value;
@@ -167,6 +168,7 @@ module oboe_gmp #(
       .tod(tod_ingress[64*i +: 64]),
       .serdes_latency(serdes_latency[16*i +: 16]),
       .lane_reset(lane_reset[i]),
+      .lane_reset_next(lane_reset_next),
       .restarts(restarts[8*i +: 8]),
       .word_valid(word_valid),
       .code0(code0),
@@ -181,7 +183,16 @@ module oboe_gmp #(
     // The mapping side of a lane is held as in a lane reset while the lane is not synchronized. A
     // clear MAP_ENABLE and a mapping buffer overrun restart the synchronization, so they stop the
     // lane as a loss does and it maps again only from a gap after the next acquisition.
-    assign lane_hold[i] = lane_reset[i] || !synced;
+    // The hold has a register of its own, loaded with the next lane reset and synchronized flag, so
+    // that it equals lane_reset || !synced in every cycle and can sit among the lane's loads. The
+    // clock monitor's registers are free to sit far from the lane.
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        lane_hold[i] <= 1'b1;
+      end else begin
+        lane_hold[i] <= lane_reset_next || !synced_next;
+      end
+    end
 
     lane_parser u_parser (
       .core_clk(core_clock),
@@ -196,7 +207,8 @@ module oboe_gmp #(
       .code1(code1),
       .sfd_mark(sfd_mark),
       .word_moved(word_moved),
-      .synced(synced),
+      .synced(),
+      .synced_next(synced_next),
       .ts_pop(ts_pop),
       .ts_valid(ts_valid),
       .ts_value(ts_value),
