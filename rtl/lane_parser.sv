@@ -345,9 +345,15 @@ module lane_parser (
   // UDP positions, counted in pairs from the UDP header
   logic               udp_active_q;
   logic signed [15:0] udp_pair_q;
-  logic signed [15:0] udp_odd_pair;
 
-  assign udp_odd_pair = udp_pair_q - 16'(s2_odd_frame_q);
+  // An odd frame's odd byte belongs to the pair before, so the odd-byte positions below compare the
+  // counter with the pair plus one there, which keeps a subtract out of the enable paths.
+  logic [15:0] pair_bits;
+  logic        field_odd_range;
+
+  assign pair_bits = udp_pair_q;
+  assign field_odd_range = s2_odd_frame_q ? (pair_bits[15:4] == 12'd0 && pair_bits[3:0] >= 4'd9 && pair_bits[3:0] <= 4'd12)
+                                          : (pair_bits[15:2] == 14'd2);
 
   logic at_port;
   logic at_length;
@@ -361,17 +367,17 @@ module lane_parser (
   logic [1:0] field_even_slot;
   logic [1:0] field_odd_slot;
 
-  assign at_port = field_odd && udp_active_q && (udp_odd_pair == 16'sd1);
-  assign at_length = field_odd && udp_active_q && (udp_odd_pair == 16'sd2);
+  assign at_port = field_odd && udp_active_q && (udp_pair_q == (s2_odd_frame_q ? 16'sd2 : 16'sd1));
+  assign at_length = field_odd && udp_active_q && (udp_pair_q == (s2_odd_frame_q ? 16'sd3 : 16'sd2));
   assign at_checksum = field_even && udp_active_q && (udp_pair_q == 16'sd3);
   assign at_message_type = field_even && udp_active_q && (udp_pair_q == 16'sd4);
-  assign at_message_length = field_odd && udp_active_q && (udp_odd_pair == 16'sd5);
+  assign at_message_length = field_odd && udp_active_q && (udp_pair_q == (s2_odd_frame_q ? 16'sd6 : 16'sd5));
   assign at_field_start = field_even && udp_active_q && (udp_pair_q == 16'sd8);
   assign at_field_even = field_even && udp_active_q && (udp_pair_q[15:2] == 14'd2);
-  assign at_field_odd = field_odd && udp_active_q && (udp_odd_pair[15:2] == 14'd2);
-  assign at_field_last = at_field_odd && (udp_odd_pair[1:0] == 2'd3);
+  assign at_field_odd = field_odd && udp_active_q && field_odd_range;
+  assign at_field_last = at_field_odd && (pair_bits[1:0] == (s2_odd_frame_q ? 2'd0 : 2'd3));
   assign field_even_slot = udp_pair_q[1:0];
-  assign field_odd_slot = udp_odd_pair[1:0];
+  assign field_odd_slot = pair_bits[1:0] - {1'b0, s2_odd_frame_q};
 
   // header flags
   logic        type_done_q;
