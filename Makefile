@@ -111,7 +111,7 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
 #   handoff    GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, every mode, every corner
-.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin \
+.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin sfd-latency \
 	bench-seeds bench-cases capture-crossings \
 	versions clean FORCE
 .DELETE_ON_ERROR:
@@ -383,6 +383,10 @@ endif
 # Smallest residence margin and worst read-to-pin time, over the bench's PTP and workload runs
 residence-margin: design.json
 	BUILD_DIR=$(BUILD)/residence_margin tests/residence_margin/run
+
+# LATENCY of every lane against each SFD's own read to egress time, in every bench run
+sfd-latency: design.json
+	BUILD_DIR=$(BUILD)/sfd_latency tests/sfd_latency/run
 
 include tools/equivalence.mk
 include ci.mk

@@ -46,6 +46,7 @@ ci-own: ci-flow
 	BUILD_DIR=$(CI)/restart_phase tests/restart_phase/run
 	BUILD_DIR=$(CI)/four_state tests/four_state/run
 	BUILD_DIR=$(CI)/residence_margin tests/residence_margin/run
+	BUILD_DIR=$(CI)/sfd_latency tests/sfd_latency/run
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence

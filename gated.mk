@@ -87,6 +87,7 @@ signoff: gated-flow
 	BUILD_DIR=$(GATED_BUILD)/four_state tests/four_state/run || failed="$$failed four_state"; \
 	BUILD_DIR=$(GATED_BUILD)/residence_margin tests/residence_margin/run \
 		|| failed="$$failed residence_margin"; \
+	BUILD_DIR=$(GATED_BUILD)/sfd_latency tests/sfd_latency/run || failed="$$failed sfd_latency"; \
 	wait $$release || failed="$$failed signoff"; \
 	$(call handoff_readback,$(GATED_HANDOFF),$(GATED_BUILD)/handoff_check,$(GATED_SIGNOFF)) || failed="$$failed handoff_check"; \
 	tail -1 $(GATED_SIGNOFF)/signoff.log; \

@@ -1,0 +1,89 @@
+// Each SFD's read to egress time, against the correction stage's worst, bound into ptp_correction
+
+package sfd_latency_tally;
+  int monitors = 0;
+  int finished = 0;
+  int sfds = 0;
+  int worst = 0;
+  int most_in_flight = 0;
+  int mismatches = 0;
+endpackage
+
+module sfd_latency_monitor (
+  input logic       core_clk,
+  input logic       core_rst_n,
+  input logic       lane_clear,
+  input logic       read_valid,
+  input logic       read_fresh,
+  input logic       in_sof,
+  input logic [1:0] egress_sfd,
+  input logic [7:0] sfd_latency
+);
+
+  // the monitor's own path names the lane
+  string lane;
+
+  initial begin
+    lane = $sformatf("%m");
+    sfd_latency_tally::monitors++;
+  end
+
+  // An SFD word is fresh in stage 2 two edges after its read address loaded, and its mark shows on
+  // egress_sfd one edge after the east output register loaded its byte. Marks leave in order, two
+  // for a word that carries two SFDs, and a lane clear drops the SFDs in flight. The worst is the
+  // register's value one edge after the mark, so each edge first compares the last edge's worst.
+  longint edges = 0;
+  longint read_edge[$];
+  bit running = 0;
+  int worst = 0;
+  int sfds = 0;
+  int most_in_flight = 0;
+  int mismatches = 0;
+
+  always @(posedge core_clk) begin
+    int marks;
+    edges++;
+    if (core_rst_n !== 1'b1) begin
+      read_edge.delete();
+      worst = 0;
+      running = 0;
+    end else begin
+      if (running && sfd_latency !== 8'(worst)) begin
+        mismatches++;
+        if (mismatches <= 5)
+          $display("sfd_latency: lane %s reads %0d at %0t against %0d timed", lane, sfd_latency, $time, worst);
+      end
+      marks = (egress_sfd == 2'b11) ? 2 : (egress_sfd != 2'b00) ? 1 : 0;
+      repeat (marks)
+        if (read_edge.size() > 0) begin
+          longint age;
+          age = (edges - 2) - read_edge.pop_front();
+          if (age > 255) age = 255;
+          if (age > worst) worst = int'(age);
+          sfds++;
+        end
+      if (lane_clear) begin
+        read_edge.delete();
+      end else if (read_valid && read_fresh && in_sof) begin
+        read_edge.push_back(edges - 3);
+        if (read_edge.size() > most_in_flight) most_in_flight = read_edge.size();
+      end
+      running = 1;
+    end
+  end
+
+  final begin
+    $display("sfd_latency: lane %s worst %0d cycles over %0d SFDs, up to %0d in flight, %0d mismatches",
+             lane, worst, sfds, most_in_flight, mismatches);
+    sfd_latency_tally::sfds += sfds;
+    sfd_latency_tally::mismatches += mismatches;
+    if (worst > sfd_latency_tally::worst) sfd_latency_tally::worst = worst;
+    if (most_in_flight > sfd_latency_tally::most_in_flight) sfd_latency_tally::most_in_flight = most_in_flight;
+    sfd_latency_tally::finished++;
+    if (sfd_latency_tally::finished == sfd_latency_tally::monitors)
+      $display("sfd_latency: overall worst %0d cycles over %0d SFDs in %0d lanes, up to %0d in flight, %0d mismatches",
+               sfd_latency_tally::worst, sfd_latency_tally::sfds, sfd_latency_tally::monitors,
+               sfd_latency_tally::most_in_flight, sfd_latency_tally::mismatches);
+  end
+
+endmodule
