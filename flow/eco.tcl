@@ -51,7 +51,7 @@ proc routed_edit {body} {
     uplevel 1 $body
     detailed_placement
     global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
+    route_clean $output
     filler_placement $fillers
     check_placement
     global_connect

@@ -10,3 +10,33 @@ proc read_extraction {output} {
         }
     }
 }
+
+# Extraction keeps no parasitics of a layout with shorts, and a further detailed route goes on from
+# the wires that the last one left, so the route is called again while its report lists violations.
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "route: the detailed route wrote no report $report"
+    }
+    set channel [open $report]
+    set count 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+proc route_clean {output} {
+    for {set call 1} {$call <= 3} {incr call} {
+        file delete ${output}_drc.rpt
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
+        set count [route_violations ${output}_drc.rpt]
+        if {$count == 0} {
+            return
+        }
+        puts "route: $count violations left after detailed route call $call"
+    }
+    error "route: $count violations left after three detailed route calls"
+}

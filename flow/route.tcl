@@ -34,9 +34,8 @@ estimate_parasitics -global_routing
 write_stage_metrics ${output}_repaired.metrics "After repair on global routes"
 
 # Detailed route
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
-
 source flow/extraction.tcl
+route_clean $output
 
 # Electrical repair on extracted wires
 # Some long nets came out over the slew limit once extracted, so one round of repair runs on the
@@ -47,7 +46,7 @@ global_route -start_incremental
 repair_design_all -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
+route_clean $output
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
