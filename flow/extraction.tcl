@@ -11,8 +11,10 @@ proc read_extraction {output} {
     }
 }
 
-# Extraction keeps no parasitics of a layout with shorts, and a further detailed route goes on from
-# the wires that the last one left, so the route is called again while its report lists violations.
+# Extraction keeps no parasitics of a layout with shorts. When a detailed route leaves violations
+# (a trial left 18 shorts at a timestamp macro's corner, where the same wires came back on a
+# further call), finish_route mends the markers, and a further call with a new seed follows if any
+# remain. Each count is read from a report that the router writes.
 proc route_violations {report} {
     if {![file exists $report]} {
         error "route: the detailed route wrote no report $report"
@@ -29,14 +31,25 @@ proc route_violations {report} {
 }
 
 proc route_clean {output} {
+    set report ${output}_drc.rpt
     for {set call 1} {$call <= 3} {incr call} {
-        file delete ${output}_drc.rpt
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc ${output}_drc.rpt -verbose 1
-        set count [route_violations ${output}_drc.rpt]
+        file delete $report
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report -verbose 1 \
+            -or_seed [expr {$call - 1}]
+        set count [route_violations $report]
         if {$count == 0} {
             return
         }
         puts "route: $count violations left after detailed route call $call"
+        finish_route
+        file delete $report
+        detailed_route -check_only -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report
+        set count [route_violations $report]
+        puts "route: $count violations left after finish_route"
+        if {$count == 0} {
+            return
+        }
     }
+    write_db ${output}_unclean.odb
     error "route: $count violations left after three detailed route calls"
 }
