@@ -50,7 +50,7 @@ proc routed_edit {body} {
     global_route -start_incremental
     uplevel 1 $body
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -congestion_iterations 50
     route_clean $output
     filler_placement $fillers
     check_placement

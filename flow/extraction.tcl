@@ -13,8 +13,9 @@ proc read_extraction {output} {
 
 # Extraction keeps no parasitics of a layout with shorts. When a detailed route leaves violations
 # (a trial left 18 shorts at a timestamp macro's corner, where the same wires came back on a
-# further call), finish_route mends the markers, and a further call with a new seed follows if any
-# remain. Each count is read from a report that the router writes.
+# further call, and 11 and 5 on calls with new seeds), finish_route mends the markers, and a
+# further call with a new seed follows if any remain. Each count is read from a report that the
+# router writes.
 proc route_violations {report} {
     if {![file exists $report]} {
         error "route: the detailed route wrote no report $report"
@@ -32,7 +33,7 @@ proc route_violations {report} {
 
 proc route_clean {output} {
     set report ${output}_drc.rpt
-    for {set call 1} {$call <= 3} {incr call} {
+    for {set call 1} {$call <= 5} {incr call} {
         file delete $report
         detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report -verbose 1 \
             -or_seed [expr {$call - 1}]
@@ -51,5 +52,5 @@ proc route_clean {output} {
         }
     }
     write_db ${output}_unclean.odb
-    error "route: $count violations left after three detailed route calls"
+    error "route: $count violations left after five detailed route calls"
 }

@@ -45,7 +45,7 @@ write_stage_metrics ${output}_routed.metrics "Routed, before the electrical repa
 global_route -start_incremental
 repair_design_all -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 50
 route_clean $output
 
 # Fill
