@@ -43,21 +43,29 @@ proc electrical_violations {} {
 }
 
 # Edits on the routed design: the body runs between the incremental global routes, then the
-# changed nets are routed again and the design extracted
+# changed nets are routed again and the design extracted. An edit whose wires do not close is taken
+# back with its wiring, and the proc returns 0.
 proc routed_edit {body} {
     global output fillers
+    begin_trial
     remove_fillers
     global_route -start_incremental
     uplevel 1 $body
     detailed_placement
-    global_route -end_incremental -congestion_iterations 50
-    route_clean $output
+    global_route -end_incremental
+    if {![route_clean $output 3]} {
+        end_trial -undo
+        puts "eco: the edit left routing violations, so it is taken back"
+        return 0
+    }
+    end_trial
     filler_placement $fillers
     check_placement
     global_connect
     write_views $output $fillers
     read_extraction $output
     read_typical_extraction $output
+    return 1
 }
 
 # Clock pins at the typical corner
@@ -275,10 +283,12 @@ while 1 {
         break
     }
     incr round
-    routed_edit {
+    if {![routed_edit {
         foreach leaf $split {
             split_leaf $leaf
         }
+    }]} {
+        break
     }
 }
 puts [format "eco: worst register clock pin slew %.3f ns at the typical corner (%s), %d pins over %.3f ns after %d rounds of splits" \
@@ -300,8 +310,10 @@ while {[set violations [electrical_violations]] > 0 && $round < 4} {
     incr round
     puts "eco: round $round, $violations pins over a slew or load limit"
     report_check_types -max_slew -max_capacitance -violators -max_count 20
-    routed_edit {
+    if {![routed_edit {
         repair_design_all -slew_margin 20 -cap_margin 10
+    }]} {
+        break
     }
 }
 puts "eco: $violations pins over a slew or load limit after $round rounds"

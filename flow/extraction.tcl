@@ -31,15 +31,17 @@ proc route_violations {report} {
     return $count
 }
 
-proc route_clean {output} {
+# Returns 1 once the route is clean, or 0 after the given number of calls, so that a caller can
+# take an edit back instead
+proc route_clean {output {calls 5}} {
     set report ${output}_drc.rpt
-    for {set call 1} {$call <= 5} {incr call} {
+    for {set call 1} {$call <= $calls} {incr call} {
         file delete $report
         detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report -verbose 1 \
             -or_seed [expr {$call - 1}]
         set count [route_violations $report]
         if {$count == 0} {
-            return
+            return 1
         }
         puts "route: $count violations left after detailed route call $call"
         finish_route
@@ -48,9 +50,8 @@ proc route_clean {output} {
         set count [route_violations $report]
         puts "route: $count violations left after finish_route"
         if {$count == 0} {
-            return
+            return 1
         }
     }
-    write_db ${output}_unclean.odb
-    error "route: $count violations left after five detailed route calls"
+    return 0
 }

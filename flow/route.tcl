@@ -35,18 +35,29 @@ write_stage_metrics ${output}_repaired.metrics "After repair on global routes"
 
 # Detailed route
 source flow/extraction.tcl
-route_clean $output
+if {![route_clean $output]} {
+    write_db ${output}_unclean.odb
+    error "route: the detailed route left violations after five calls"
+}
 
 # Electrical repair on extracted wires
 # Some long nets came out over the slew limit once extracted, so one round of repair runs on the
-# routed design and the router mends the nets that it touched.
+# routed design and the router mends the nets that it touched. A repair whose wires do not close
+# (trial e2: shorts beside the timestamp macro's corner that five calls left) is taken back with
+# its wiring, and the ECO stage's rounds repair instead.
 read_extraction $output
 write_stage_metrics ${output}_routed.metrics "Routed, before the electrical repair, wires extracted"
+begin_trial
 global_route -start_incremental
 repair_design_all -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -end_incremental -congestion_iterations 50
-route_clean $output
+global_route -end_incremental
+if {[route_clean $output 3]} {
+    end_trial
+} else {
+    end_trial -undo
+    puts "route: the electrical repair left violations, so it is taken back"
+}
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
