@@ -156,7 +156,11 @@ the last ``rx_clk`` edge, within the required 8 cycles (80 ns).
 The lane reset register clears the rx side through the asynchronous clear of the lane's rx
 ``reset_sync``, and the core side of the lane by a synchronous clear on the next core
 edge. The synchronous clear keeps every path from the lane reset into shared logic (the
-timestamp arbiters, the status snapshot) an ordinary timed path.
+timestamp arbiters, the status snapshot) an ordinary timed path. The mapping side of the lane
+takes that clear, together with the loss of code-group synchronization, from a lane hold
+register of its own, which loads the next values of the lane reset and of the synchronized
+flag. It equals "lane reset or not synchronized" in every cycle, and it can be placed among
+the lane's loads while the monitor sits elsewhere.
 
 The lane reset covers the front end and FIFO, the FIFO read side, the timestamp queue, the
 parser, the mapping buffer pointers, the timestamp filing and read pointers of the lane,
