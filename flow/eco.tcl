@@ -58,7 +58,7 @@ proc routed_edit {body} {
         puts "eco: the edit left routing violations, so it is taken back"
         return 0
     }
-    end_trial
+    end_trial -keep
     filler_placement $fillers
     check_placement
     global_connect

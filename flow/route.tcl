@@ -53,7 +53,7 @@ repair_design_all -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 if {[route_clean $output 3]} {
-    end_trial
+    end_trial -keep
 } else {
     end_trial -undo
     puts "route: the electrical repair left violations, so it is taken back"
