@@ -244,3 +244,114 @@ mutants 0, 92 and 97 (README, open items). ``signoff run --only bench,coverage,m
 and 17 of 20 of the control draw (85%). The survivors are 1, 22, 28, 91, 101 and 108.
 ``make bench-seeds`` at ``b39fcff``, before these checks, passed 1,200 of 1,200 runs
 (runs/bench_seeds.rst).
+
+Three more defects at the ports
+-------------------------------
+
+A second check of release 2.1's RTL at the ports found three defects that the first round left.
+Each is mended at its cause in the same layout run that closes the sign-off, with a check that
+fails on the RTL of ``239b336`` and passes after the mend.
+
+===  ==========================================  ==========================================  ==========================================
+No.  Defect and cause                            Mend                                        Test, before and after
+===  ==========================================  ==========================================  ==========================================
+12   A runt whose SFD and ``/T/`` share a word   The FCS insert takes the word's own tags    ``line_errors``: IPv4 and IPv6 event
+     got a new FCS when the frame before it      and cut, and the earlier frame's state      frames on lanes 1, 4 and 6 followed at once
+     was corrected: the insert read              only in a word without an SFD               and after six ``/I/`` words by
+     ``edited_q`` and ``cut_q`` of the earlier   (``5ceb9ff``).                              ``[/S/ 55] [D5 /T/] [/R/ /R/]``. On 2.1
+     frame (``ptp_correction``).                                                             eight stream errors a lane (the ``/R/``
+                                                                                             after the corrected frame left as 0xC0);
+                                                                                             every character unchanged after.
+13   IPv6 event messages with UDP length 8 +     The parser tags cf and v6trail over IPv6    ``ptp_headers``: messageLength 5 to 19
+     messageLength + 2 below 34 put the Annex    only from a UDP length of 34, so the        with the smallest UDP length, UDP lengths
+     E octets less than eight bytes after        octets start at least four words after      32 to 35, each followed by an event frame,
+     correctionField or inside it, before the    the field; other such messages pass         and EVENTS read. On 2.1 the
+     adjustment was ready, and the correction    unchanged and are not counted in EVENTS     ``trail_after_field`` assertion stops the
+     stage's assertion failed (``lane_parser``   (``6ac098b``, tag table and Egress list).   run (and EVENTS reads 17 too many); the
+     ``trail_room_q``).                          The model's tagging has the same rule.      directed frames are exact after.
+14   LATENCY read one to three cycles low with   A 48-bit register marks each SFD in         ``ptp_bursts`` sends bursts of 4 to 15
+     more than four SFDs in flight: the age      flight by its age; the oldest mark gives    runts on every lane, and
+     queue had four slots and dropped the        the age at a pop (``ee0cbf9``). It is       ``tests/sfd_latency`` times every SFD and
+     push when full (``ptp_correction``).        clocked only while it holds a mark, and     compares LATENCY at every edge. With the
+                                                 an SFD past 49 cycles would set LATENCY     four-slot queue it fails (19,556
+                                                 to 255.                                     mismatching edges, lane 0 reads 30 against
+                                                                                             31); after the mend it passes (21,731
+                                                                                             SFDs, up to 7 in flight, worst 38).
+===  ==========================================  ==========================================  ==========================================
+
+The bench first compared LATENCY through references into the correction stages, which sign-off's
+design check refuses (``bench/inside``), so the exact comparison went to the bound monitor of
+``tests/sfd_latency`` (``5aa1322``) and the bench keeps the bursts and the 44-cycle bound. The
+specification's LATENCY section now says that a stop clears the look-ahead words and the SFDs in
+flight with the lane; it had said that they wait and count up to 255.
+
+Power recovery
+--------------
+
+Release 2.1's first layout drew 263.29 mW against the goal of 258.65 mW. Ungated flops drew
+68.3 mW in sign-off's power table against 10.2 mW for the gated ones, and the largest ungated banks
+loaded on every edge although only a few of those loads count. They now sit behind clock gates of
+the RTL (``3203e6e``, ``2b274af``):
+
+==========================================  ======  =========  ===============================================
+Bank (per lane)                             Bits    mW, 2.1    Change
+==========================================  ======  =========  ===============================================
+ingress ``capture_tod_q``                   64      1.89       removed: ``adjust_q`` takes the ToD tap less one
+                                                               cycle's ToD, which the spine's compensation
+                                                               already assumes
+ingress ``adjust_q``                        64      1.90       loads only for a marked word
+correction ``new_cf_q``                     64      1.79       loads the cycle after the entry or egress bank
+parser ``field_value_q``                    69      1.34       loads while the field passes
+parser ``write_word``                       32      1.04       loads with a valid word
+parser FRAMES, BAD_FCS, CODE_ERRORS         64      1.06 (1)   load only when they count
+correction SFD ages (``age_q``)             32      1.05       48-bit mark register, clocked while it holds a
+                                                               mark (item 14)
+==========================================  ======  =========  ===============================================
+
+The figures in the third column are sign-off's for the seven lanes together in ``rel23``; (1) is FRAMES alone.
+
+Timing and routing of the new layout
+------------------------------------
+
+The first layout of these banks (trial ``36a``) missed setup by 0.596 ns at 22 endpoints after
+routing. Every path started at lane 0's ``lane_reset`` register, which the placer had put with the
+clock monitors of the other lanes 1.6 mm from lane 0, near the ``scan_mode`` pin that their
+reset synchronizers share; the clear then ran through the parser counters' carry chains and the
+timestamp arbiters. Two changes keep the clear off the long paths without changing a cycle of
+behaviour (``2b274af``, ``de70408``): the counters load behind gates whose enables take the
+clear, and the mapping side's hold has a register of its own, loaded with the next lane reset and
+synchronized flag, which the placer puts among the lane's loads. A later placement missed the gate
+screen's 0.85 ns lead at seven gates of lane 2's parser, on a 16-bit borrow chain in front of the
+UDP position compares; ``da29b11`` compares with the shifted constants instead. With all three the
+placed design met the gate screen at all 1,669 gates and core_clk setup after clock trees read
++0.206 ns (trial ``e2``, estimated wires), against -2.256 ns in ``36a`` and -0.668 ns in ``rel23``.
+
+In ``e2`` the detailed route after the electrical repair on extracted wires left 18 shorts in the
+channel between the column-B mapping buffer and the south-west corner of the timestamp macro
+``u_ram_high`` (more nets than tracks), and the extraction that follows refuses a layout with
+shorts. The first detailed route of the same stage, after a full global route, was clean. The
+incremental global route after the repair reports up to 3 passes and an overflow of 599, and it
+does not take a larger ``-congestion_iterations``. Further calls from the same wires gave 18 again,
+``finish_route`` left the count as it was, and calls with new router seeds gave 11, 5, 4 and then
+none at the fifth (release attempt ``rel27``, commit ``9c259be``), but that route detoured a net of
+lane 4's egress ToD bank round the spot (0.38 pF on one ``buf_4``), and setup missed by 0.223 ns
+after routing, at ``new_cf_q[63]``.
+
+``flow/extraction.tcl`` now has ``route_clean``, which counts the violations in the router's
+report and, while any remain, calls ``finish_route`` and routes again with a new seed. The route
+stage's electrical repair and every routed edit of the ECO stage run inside a trial
+(``begin_trial``, ``end_trial``): when three calls leave violations, ``end_trial -undo`` takes the
+edit back with its wiring (``ab69db5``). A test on ``e2``'s design gave back the exact count of
+violations from before the trial. In release attempt ``rel28`` the route stage's repair was taken
+back after 18, 11 and 5, and core_clk setup after routing read +0.490 ns.
+
+Release attempts
+----------------
+
+``rel24`` (``3e5c25c``) and ``rel25`` (``dbf8bb3``) were stopped at the route stage when ``e2``,
+the same layout, showed that their routes would not close; ``rel26`` was restarted at once as
+``rel27`` when the power row left ``signoff/pending`` (``9c259be``), since a goal met with its
+row still listed fails sign-off as a stale row. ``rel27`` closed its route on the fifth call and
+missed setup as above; it was stopped in its ECO stage, where each electrical round needed several
+calls of its own. ``rel28`` is ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of
+``ab69db5`` with an empty build folder and an empty environment.
