@@ -415,7 +415,10 @@ Open items
 * The Liberty models leave out the exceptions with ``-to`` (the 10 ns bound to ``scan_out`` and
   the bounds on clock crossings), so they are tighter than the block on those paths.
 * Timing that involves an SRAM rests on typical-only views (above).
-* Release 2.1 is not signed off: the workload's power, 263.3 mW, is over the project's goal of
-  258.65 mW. Every other sign-off check passed.
+* Release 2.1 is not signed off. The figures above are run ``rel23``'s, on the sources before
+  three later mends at the ports (an FCS written over a runt behind a corrected frame, IPv6 event
+  messages with the Annex E octets close to correctionField, LATENCY with more than four SFDs in
+  flight) and before the clock gates on the banks that loaded on every edge. The layout of the
+  current sources has not passed a complete sign-off, and its views are not handed off.
 * The mended func SDC was written again in the release run's build and read back there with every
   slack equal to sign-off's; the release run itself wrote the old one.
