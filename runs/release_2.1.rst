@@ -355,3 +355,23 @@ row still listed fails sign-off as a stale row. ``rel27`` closed its route on th
 missed setup as above; it was stopped in its ECO stage, where each electrical round needed several
 calls of its own. ``rel28`` is ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of
 ``ab69db5`` with an empty build folder and an empty environment.
+
+CI at ``696c047`` (``.ci/run`` in a clean clone, empty environment, alone on the machine but for
+the first minutes): the flow took 1,689 s in the route stage, where the electrical repair was
+taken back after three calls, and 3,616 s in the ECO stage, whose four electrical rounds ended with
+402 pins over the flow's 0.85 ns and whose worst register clock pin read 1.129 ns at tt
+(``g_lane[2].u_parser.bad_fcs[13]``).
+
+* Function: bench 24 of 24, coverage 3 of 3, mutants 25 of 30 (83.3%, open by its row); bench
+  cases 12 of 12; early checks passed.
+* Layout: slack 72 of 72, macros 11 of 11, placement, grid, sdc, constrained and exceptions passed;
+  ``electrical`` failed 12 of 28 items, the worst the counter gates' GCLK (464.4 fF against 334.2
+  at ss) and their clock pins (2.104 ns at ss in capture), and ``antbuf79461/A`` (1.478 ns at tt).
+* Own checks: the floorplan check of the final DEF failed on utilization, 55.0% against 55%
+  (cells 1.443 mm2), which stopped the rest of ``ci-own`` and ``ci-equivalence``. Run by hand on
+  that build afterwards: signal pins and supply pins passed, the scan flush passed 16 of 16 chains,
+  and ``make equivalence`` proved all three comparisons (RTL with its synthesis and with the gated
+  copy, the final netlist with the gated synthesis).
+
+The three failures stand in ``signoff/pending`` with their reasons, so that the mends land; none
+of them is met.
