@@ -364,7 +364,8 @@ taken back after three calls, and 3,616 s in the ECO stage, whose four electrica
 
 * Function: bench 24 of 24, coverage 3 of 3, mutants 25 of 30 (83.3%, open by its row); bench
   cases 12 of 12; early checks passed.
-* Layout: slack 72 of 72, macros 11 of 11, placement, grid, sdc, constrained and exceptions passed;
+* Layout: slack 72 of 72, routing 6 of 6, macros 11 of 11, placement, grid, sdc, constrained and
+  exceptions passed;
   ``electrical`` failed 12 of 28 items, the worst the counter gates' GCLK (464.4 fF against 334.2
   at ss) and their clock pins (2.104 ns at ss in capture), and ``antbuf79461/A`` (1.478 ns at tt).
 * Own checks: the floorplan check of the final DEF failed on utilization, 55.0% against 55%
