@@ -702,31 +702,26 @@ module lane_parser (
 
   assign word_errors = 2'(s1_char0_q == CHAR_ERROR) + 2'(s1_char1_q == CHAR_ERROR);
 
-  // Each counter loads only when it counts, behind a gate of its own. The lane clear then reaches only
-  // the gate's enable, not the carry chain.
-  logic error_count;
-  logic bad_count;
+  // CODE_ERRORS and BAD_FCS share one gate, open when either counts, so that its 32 flops get a clock
+  // tree of their own; each counter then adds its own count, zero when it does not count. FRAMES has a
+  // gate of its own. The lane clear reaches only the gates' enables, not the carry chains.
+  logic [1:0] error_step;
+  logic bad_step;
+  logic count_enable;
   logic frame_count;
-  logic errors_clock;
-  logic bad_clock;
+  logic counts_clock;
   logic frames_clock;
 
-  assign error_count = s1_valid_q && word_errors != 2'd0 && !lane_clear;
-  assign bad_count = s3_valid_q && bad_frame && !lane_clear;
+  assign error_step = s1_valid_q ? word_errors : 2'd0;
+  assign bad_step = s3_valid_q && bad_frame;
+  assign count_enable = (error_step != 2'd0 || bad_step) && !lane_clear;
   assign frame_count = s3_valid_q && s3_sof_q && !lane_clear;
 
-  clock_gate u_errors_gate (
+  clock_gate u_counts_gate (
     .clk(core_clk),
-    .enable(error_count),
+    .enable(count_enable),
     .scan_en(scan_en),
-    .clk_gated(errors_clock)
-  );
-
-  clock_gate u_bad_gate (
-    .clk(core_clk),
-    .enable(bad_count),
-    .scan_en(scan_en),
-    .clk_gated(bad_clock)
+    .clk_gated(counts_clock)
   );
 
   clock_gate u_frames_gate (
@@ -736,19 +731,13 @@ module lane_parser (
     .clk_gated(frames_clock)
   );
 
-  always_ff @(posedge errors_clock or negedge core_rst_n) begin
+  always_ff @(posedge counts_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       code_errors <= 16'd0;
-    end else begin
-      code_errors <= code_errors + 16'(word_errors);
-    end
-  end
-
-  always_ff @(posedge bad_clock or negedge core_rst_n) begin
-    if (!core_rst_n) begin
       bad_fcs <= 16'd0;
     end else begin
-      bad_fcs <= bad_fcs + 16'd1;
+      code_errors <= code_errors + 16'(error_step);
+      bad_fcs <= bad_fcs + 16'(bad_step);
     end
   end
 
