@@ -460,6 +460,13 @@ byte                                              its timestamp is dropped and t
 ``[/S/ 55] [D5 55] [D5 ..] [/S/ 55] [D5 ..]``:    The second ``/S/`` ends the short frame and
 a short frame with two marks, then a frame        pops its first mark, so the queue has room
                                                   and the frame is corrected.
+``[55 D5] [55 D5] [K28.0 D21.5] [55 D5] [/I/]``   The third mark finds the queue full. No frame
+``[/S/ 55] [55 55] [55 55] [D5 ..]``, where       is open before the lane synchronizes, so none
+the ``/I/`` word completes the                    of K28.0, ``/I/`` and ``/S/`` ends one, and each
+synchronization                                   stray mark pops four words after its word. The
+                                                  pop of the third one finds the queue empty
+                                                  and drops the frame's timestamp, so the frame
+                                                  leaves uncorrected.
 ``[/S/ D5]``: no preamble byte                    No mark, so the frame leaves uncorrected.
 0x55 0xD5 pairs at the start of the destination   The frame's own mark is the oldest, so it is
 address                                           corrected. A later pair may lose its
