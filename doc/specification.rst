@@ -755,7 +755,12 @@ superblock that a row start splits from the block before. An SFD in word 3 gives
 preamble, ``q`` is the SFD's place in the block and the worst is 40. The testbench and the
 residence margin check fail above 44. A lane that stops mapping (MAP_ENABLE cleared, a lane reset
 or a loss of code-group synchronization) drops its look-ahead words and the SFDs in flight with
-the rest of its mapping state, so no wait outside mapping is counted.
+the rest of its mapping state, so no wait outside mapping is counted. When the lane starts again,
+its three look-ahead words are read as soon as the buffer holds them, long before mapping starts.
+The first of them is the ``/I/`` word that completes the acquisition, so an SFD can only be among
+them behind at most two 0x55 bytes (``[/I/] [/S/ 55] [55 D5]``). Such an SFD is counted from that
+early read, outgrows the mark register and sets LATENCY to 255, and the correction stage's age
+assertion fails in simulation. A frame with the full preamble has its SFD in the fifth word.
 
 Every SFD counts, however many are in flight. Runts of two words put up to one SFD in every
 second word, which can be a dozen SFDs within 44 cycles. The correction stage therefore keeps one
