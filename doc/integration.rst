@@ -323,8 +323,8 @@ at ss came out 95 ps high, shift setup 619 ps high and the SPEF 18.5% low. With
 Figures of release 2.1
 ----------------------
 
-These figures are from release 2.1, the layout that ``make`` builds from commit ``553e8c0``
-(sign-off run ``rel23``, every stage built in that run). Pins, pin order and outline are release
+These figures are from release 2.1, the layout that ``make`` builds from commit ``2c32bd6``
+(sign-off run ``rel39``, every stage built in that run). Pins, pin order and outline are release
 1.4's and the supply pins release 2.0's (the project's pin checks). Slack is the worst of each
 check in sign-off's own timer sessions, from their reports. Insertion delays are from
 ``scripts/clock_report`` on the hand-off SPEF, which is sign-off's extraction.
@@ -332,33 +332,31 @@ check in sign-off's own timer sessions, from their reports. Insertion delays are
 ===================================  ==================================================
 Item                                 Figure
 ===================================  ==================================================
-Worst setup slack, func              +0.725 ns (ss, the 10 ns bound from ``rst_n`` to a
-                                     lane's reset bypass; between core_clk registers
-                                     +0.809), +2.632 (tt), +3.288 (ff); recovery
-                                     +1.518 ns (ss)
-Worst hold slack, func               +0.504 ns (ss), +0.257 (tt), +0.127 (ff); removal
-                                     +0.129 ns (ff)
-Worst setup slack, shift             +15.354 ns (ss), +16.917 (tt), +17.495 (ff);
-                                     recovery +16.288 ns (ss)
-Worst hold slack, shift              +0.282 ns (ss), +0.130 (tt), +0.080 (ff)
-Worst setup slack, capture           +15.354 ns (ss), +16.917 (tt), +17.495 (ff)
-Worst hold slack, capture            +0.282 ns (ss), +0.130 (tt), +0.080 (ff); no
-                                     crossing below +0.080 ns (ff)
-core_clk insertion, ss               3.765 to 4.210 ns, skew 0.444 ns
-rx_clk insertion, ss                 1.395 to 2.086 ns, skew at most 0.162 ns
-hclk insertion, ss                   2.715 to 2.775 ns, skew 0.059 ns
-scan_clk insertion, ss               6.632 to 7.164 ns, skew 0.532 ns (shift and
-                                     capture)
-Clock slew at registers, tt          at most 130.5 ps (limit 150)
-Power, bench workload, tt            263.3 mW, 50 mW of it the SRAMs' flat figure
-                                     (estimate; 255.4 mW in release 2.0)
-Static IR drop                       0.17% (3 mV) on ``vccd1``, 0.16% on ``vssd1``
+Worst setup slack, func              +0.364 ns (ss, lane 1's CODE_ERRORS carry chain),
+                                     +2.374 (tt), +3.145 (ff); recovery +3.074 ns (ss)
+Worst hold slack, func               +0.471 ns (ss), +0.241 (tt), +0.125 (ff); removal
+                                     +0.105 ns (ff)
+Worst setup slack, shift             +13.595 ns (ss), +16.148 (tt), +17.225 (ff);
+                                     recovery +19.630 ns (ss)
+Worst hold slack, shift              +0.471 ns (ss), +0.219 (tt), +0.124 (ff)
+Worst setup slack, capture           +13.595 ns (ss), +16.148 (tt), +17.225 (ff)
+Worst hold slack, capture            +0.471 ns (ss), +0.219 (tt), +0.124 (ff); no
+                                     crossing below +0.150 ns (ff)
+core_clk insertion, ss               3.708 to 4.197 ns, skew 0.489 ns
+rx_clk insertion, ss                 1.162 to 1.884 ns, skew at most 0.098 ns
+hclk insertion, ss                   3.112 to 3.464 ns, skew 0.352 ns
+scan_clk insertion, ss               6.525 to 7.211 ns, skew 0.686 ns (shift and
+                                     capture), over the 0.6 ns limit (open item)
+Clock slew at registers, tt          at most 143.5 ps (limit 150)
+Power, bench workload, tt            253.1 mW, 96.5 mW of it in the macros (estimate;
+                                     255.4 mW in release 2.0)
+Static IR drop                       0.16% (2.9 mV), the worse rail
 Restart                              lane reset asserted at most 60 ns (6 core cycles)
                                      after the last rx_clk edge, at every phase (limit 8
                                      cycles); the lane maps again within the derived
                                      17.4 us; the other lanes stay exact against the
                                      model (bench run ``restart``)
-Scan                                 16 chains of 1,669 or 1,670 flops, all flushed at
+Scan                                 16 chains of 1,645 or 1,646 flops, all flushed at
                                      25 MHz on the final netlist
 ===================================  ==================================================
 
@@ -367,42 +365,42 @@ The worst path of each setup and hold check, from sign-off's timer sessions:
 ====================  ========  ======================================================
 Check                 ns        Path
 ====================  ========  ======================================================
-func ss setup           +0.725  rst_n to
-                                g_lane[1].u_frontend.u_rx_reset.u_bypass/A1
-func ss hold            +0.504  u_tod_spine.egress_q[113]$_DFF_P_/Q to
-                                g_lane[3].u_correction.egress_tod_q[49]$_DFF_P_/D
-func tt setup           +2.632  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[4].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-func tt hold            +0.257  g_lane[2].u_correction.s6_chars_q[12]$_DFFE_PP_/Q to
-                                g_lane[2].u_transcoder.gather_chars_q[66]$_DFFE_PP_/D
-func ff setup           +3.288  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
-                                g_lane[0].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
-func ff hold            +0.127  g_lane[3].u_ingress.word_moved$_DFFE_PP_/Q to
-                                g_lane[3].u_parser.s1_moved_q$_DFF_P_/D
-shift ss setup         +15.354  scan_lockup_15_1/Q to
-                                u_regs.mirror_q[722]$_DFF_P_/SCD
-shift ss hold           +0.282  u_regs.snapshot_q[616]$_DFF_P_/Q to
-                                u_regs.mirror_q[616]$_DFF_P_/D
-shift tt setup         +16.917  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[4].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-shift tt hold           +0.130  u_regs.snapshot_q[616]$_DFF_P_/Q to
-                                u_regs.mirror_q[616]$_DFF_P_/D
-shift ff setup         +17.495  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
-                                g_lane[0].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
-shift ff hold           +0.080  g_lane[1].u_parser.file_value[24]$_DFFE_PP_/Q to
-                                g_lane[1].u_parser.field_value_q[15]$_DFFE_PP_/SCD
-capture ss setup       +15.354  scan_lockup_15_1/Q to
-                                u_regs.mirror_q[722]$_DFF_P_/SCD
-capture ss hold         +0.282  u_regs.snapshot_q[616]$_DFF_P_/Q to
-                                u_regs.mirror_q[616]$_DFF_P_/D
-capture tt setup       +16.917  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[0] to
-                                g_lane[4].u_map_buffer.stage_word_q[0]$_DFFE_PP_/D
-capture tt hold         +0.130  u_regs.snapshot_q[616]$_DFF_P_/Q to
-                                u_regs.mirror_q[616]$_DFF_P_/D
-capture ff setup       +17.495  g_lane[0].u_map_buffer.u_ram.u_macro/dout1[2] to
-                                g_lane[0].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
-capture ff hold         +0.080  g_lane[1].u_parser.file_value[24]$_DFFE_PP_/Q to
-                                g_lane[1].u_parser.field_value_q[15]$_DFFE_PP_/SCD
+func ss setup           +0.364  g_lane[1].u_parser.s1_char0_q[1]$_DFF_P_/Q to
+                                g_lane[1].u_parser.code_errors[15]$_DFF_PN0_/D
+func ss hold            +0.471  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
+                                g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
+func tt setup           +2.374  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[8] to
+                                g_lane[6].u_map_buffer.stage_word_q[8]$_DFFE_PP_/D
+func tt hold            +0.241  g_lane[6].u_parser.s3_index_q[0]$_DFF_P_/Q to
+                                g_lane[6].u_parser.write_word[23]$_DFF_P_/D
+func ff setup           +3.145  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[8] to
+                                g_lane[6].u_map_buffer.stage_word_q[8]$_DFFE_PP_/D
+func ff hold            +0.125  g_lane[2].u_transcoder.s8_bytes_q[2]$_DFFE_PP_/Q to
+                                g_lane[2].u_transcoder.s9_bytes_q[2]$_DFFE_PP_/D
+shift ss setup         +13.595  scan_lockup_15_0/Q to
+                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
+shift ss hold           +0.471  u_regs.snapshot_q[551]$_DFF_P_/Q to
+                                u_regs.mirror_q[551]$_DFF_P_/D
+shift tt setup         +16.148  scan_lockup_15_0/Q to
+                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
+shift tt hold           +0.219  hwdata[27] to
+                                u_regs.scratch_q[27]$_DFFE_PN0P_/D
+shift ff setup         +17.225  scan_lockup_15_0/Q to
+                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
+shift ff hold           +0.124  u_regs.mirror_q[217]$_DFF_P_/Q to
+                                u_regs.settings_q[21]$_DFFE_PN0P_/SCD
+capture ss setup       +13.595  scan_lockup_15_0/Q to
+                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
+capture ss hold         +0.471  u_regs.snapshot_q[551]$_DFF_P_/Q to
+                                u_regs.mirror_q[551]$_DFF_P_/D
+capture tt setup       +16.148  scan_lockup_15_0/Q to
+                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
+capture tt hold         +0.219  hwdata[27] to
+                                u_regs.scratch_q[27]$_DFFE_PN0P_/D
+capture ff setup       +17.225  scan_lockup_15_0/Q to
+                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
+capture ff hold         +0.124  u_regs.mirror_q[217]$_DFF_P_/Q to
+                                u_regs.settings_q[21]$_DFFE_PN0P_/SCD
 ====================  ========  ======================================================
 
 Open items
@@ -415,10 +413,6 @@ Open items
 * The Liberty models leave out the exceptions with ``-to`` (the 10 ns bound to ``scan_out`` and
   the bounds on clock crossings), so they are tighter than the block on those paths.
 * Timing that involves an SRAM rests on typical-only views (above).
-* Release 2.1 is not signed off. The figures above are run ``rel23``'s, on the sources before
-  three later mends at the ports (an FCS written over a runt behind a corrected frame, IPv6 event
-  messages with the Annex E octets close to correctionField, LATENCY with more than four SFDs in
-  flight) and before the clock gates on the banks that loaded on every edge. The layout of the
-  current sources has not passed a complete sign-off, and its views are not handed off.
-* The mended func SDC was written again in the release run's build and read back there with every
-  slack equal to sign-off's; the release run itself wrote the old one.
+* scan_clk's skew at ss is 0.686 ns in shift and capture, over the 0.6 ns limit. The rx trees of
+  lanes 2 to 6 reach their registers about 0.25 ns before core_clk's mean. A tester's scan
+  timing at ss must allow for it; hold in capture passes at every corner (above).

@@ -376,3 +376,109 @@ taken back after three calls, and 3,616 s in the ECO stage, whose four electrica
 
 The three failures stand in ``signoff/pending`` with their reasons, so that the mends land; none
 of them is met.
+
+Counter gates and release run rel38
+-----------------------------------
+
+CI at ``7c48c62`` stopped after 6,230 s with three layout checks in error: the machine's disk was
+full, so the layout tool could not write ``final.odb`` for the checks. Old build folders were
+removed, and nothing in the sources changed for it.
+
+The clock slew at the parser's counters came from their gates. BAD_FCS and CODE_ERRORS had a gate
+of 16 flops each, and the tree builder takes a gate of at most ``LEAF_GATE_SINKS`` (16) flops as a
+leaf, so it built no tree under them. ``500bc54`` puts both counters behind one gate of 32 flops,
+open when either counts, and each counter adds its own step, zero when it does not count. The tree
+builder now gives the gate a copy in each of two or three regions. Release run ``rel38`` is
+``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of ``500bc54`` with an empty build folder
+and an empty environment. Synthesis to the end of the ECO stage took about 16 minutes on this
+machine (route 174 s, ECO 558 s), against 1,689 s and 3,616 s for those two stages in CI at
+``696c047``:
+
+====================================  =====================  =====================
+Stage                                 rel28 / CI at 696c047  rel38
+====================================  =====================  =====================
+route stage's electrical repair       taken back             kept, route clean
+ECO: worst register clock pin, tt     1.129 ns               0.145 ns
+ECO: pins over slew or load           402 after 4 rounds     0 after 2 rounds
+core_clk setup after the ECO, ss      -                      +0.226 ns (flow)
+utilization, final                    55.0%                  54.8%
+====================================  =====================  =====================
+
+Sign-off in ``rel38`` passed every check but ``electrical``, whose only failures were the twelve
+rows of ``signoff/pending`` with nothing left under them, and ``mutants`` (25 of 30, listed). The
+power goal is met: 253.13 mW against 258.65 (clock 57.85 mW, macros 96.50 mW), and the cell area
+reads 1,356,974 um2 against the goal of 1,366,093. Worst setup at ss is +0.364 ns, on lane 1's
+CODE_ERRORS carry chain. The project's own checks passed but the clock report: scan_clk's skew at
+ss reads 0.686 ns in shift and capture against 0.6 ns.
+
+Mutant 29 (lane 0's parser frame flag set instead of cleared in a lane hold) is caught by a new
+case of run ``ptp_headers`` (``70521eb``): at every second loss of synchronization on six lanes,
+three stray SFD marks come just before the ``/I/`` word that synchronizes the lane, so the pop of
+the third drops the timestamp of the event frame behind it. With the mutant applied to a copy of
+the RTL the run fails at sign-off's seeding and at seeds 2 and 3 (20 of 24 cases exact); on the
+RTL it passes at seeds 1 to 3. ``signoff run --only lock,design,bench,coverage,mutants`` at
+``70521eb`` then caught 26 of 30 (86.7%) and 17 of 20 in control logic. Mutant 14 (lane 1's egress
+gate held open in test) changes no output: the pipeline puts a frame's entry at the head before
+the frame's egress (in the twelve runs at least 27 cycles before), so ``new_cf_q`` takes its last
+load before the field from an egress event. A run
+of all twelve bench runs at sign-off's seeding, hashing every output port each cycle, matched the
+RTL exactly. The same experiment found an SFD right after synchronization counted from the
+look-ahead read, which the specification's LATENCY section now states.
+
+Scan clock skew
+~~~~~~~~~~~~~~~
+
+In shift, scan_clk reaches each functional tree through that tree's mux, and the tree stage pads
+the muxes' scan inputs so that the trees' mean arrivals meet, on estimated wires. On ``rel38``'s
+final layout the extraction of the hand-off (the one sign-off makes) puts the rx trees of lanes 2
+to 6 at 6.525 to 6.634 ns, core_clk's at 6.631 to 7.120 ns and hclk's at 6.859 to 7.211 ns. The
+layout tool's own extraction of the same layout gives a skew of 0.431 ns: it reads the long
+core_clk and hclk trees 0.19 and 0.27 ns faster than sign-off's, and the rx trees within 0.07 ns.
+
+A rebalance in the ECO stage (trial ``t38``, not in the flow) read each tree's mean at about a
+hundred of its registers on sign-off's extraction, run on the stage's DEF, and padded the muxes
+with ``clkbuf_2`` cells towards the latest mean. Padding towards the latest mean of each round
+climbed by a buffer a round; a fixed target (hclk's 6.975 ns) brought the tree means within
+0.13 ns of each other after one round. The hold repair that follows then found -0.210 ns at lane
+6's front end, where three buffers had overshot, and its buffers with the slew repair after it
+lengthened the CODE_ERRORS path, which missed setup by 0.200 ns at ss. The hold repair alone
+left setup at +0.259 ns; the slew repair after it put three more buffers on the net from the
+stage-1 code errors to the counter. A setup repair after the electrical rounds, with the limits
+read again after it, took the flow's setup to +0.050 ns with no pin over a limit, and the clock
+report on the hand-off extraction of that layout read:
+
+==========================  ==========================  ==========================
+scan_clk at ss              rel38                       trial t38 with setup repair
+==========================  ==========================  ==========================
+earliest register           6.525 ns (lane 6)           6.784 ns
+latest register             7.211 ns (hclk)             7.272 ns
+skew                        0.686 ns                    0.488 ns
+core_clk skew, func ss      0.489 ns                    0.488 ns
+==========================  ==========================  ==========================
+
+The trial came after release run ``rel39`` had started, and a second release run would not have
+finished in time, so the skew stays open in ``signoff/pending`` for this release and the trial's
+ECO steps are not in the flow yet. On the trial's layout, ``signoff run --only slack,electrical``
+passed slack (72 of 72, worst setup +0.145 ns, hold +0.106 ns) and every electrical item; the
+other sign-off checks were not run on it.
+
+Release run rel39
+~~~~~~~~~~~~~~~~~
+
+``rel39`` is ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of ``2c32bd6`` with an
+empty build folder and an empty environment. Its flow inputs are ``rel38``'s, and its final DEF is
+byte for byte the same. Sign-off ended::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 4620 s
+    SIGNOFF PASS oboe_gmp-gated: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are ``rel38``'s but for the mutants (26 of 30, 86.7%, and 17 of 20). The own checks of
+``make signoff`` passed (floorplan at 54.8%, scan flush of 16 chains, capture crossings, pins,
+restart phase, four-state reset, residence margin over 2,561 fields, SFD latency over 21,770
+SFDs, and the read-back of the hand-off views within 50 ps), but for the clock report's scan_clk
+skew, which ``signoff/pending`` lists, so ``make signoff`` returned success. ``make equivalence`` on
+``rel38``'s build, the same layout, proved all three comparisons.
