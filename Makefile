@@ -74,7 +74,8 @@ CTS_INPUTS := $(BUILD)/place/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl fl
 	flow/clock_balance.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/route.tcl $(FUNC_SDC) \
 	$(SHIFT_SDC)
-ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/eco.tcl $(FUNC_SDC) \
+ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/eco.tcl flow/clock_balance.tcl \
+	flow/handoff_spef.tcl tools/handoff.mk $(FUNC_SDC) \
 	$(SHIFT_SDC)
 GDS_INPUTS := $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEFS)
 HANDOFF_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -240,7 +241,8 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route.sum
 	@cat $(BUILD)/route/$(TOP).metrics
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco.sum
-	$(call stage,eco,FLOW_INPUT=$(BUILD)/route/$(TOP).odb FLOW_OUTPUT=$(BUILD)/eco/$(TOP) $(PNR_RUN) flow/eco.tcl)
+	$(call stage,eco,FLOW_INPUT=$(BUILD)/route/$(TOP).odb FLOW_OUTPUT=$(BUILD)/eco/$(TOP) \
+		SIGNOFF_EXTRACT="$(HANDOFF_RUN) flow/handoff_spef.tcl" $(PNR_RUN) flow/eco.tcl)
 	@mkdir -p $(FINAL)
 	cp $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(FINAL)/
 	@grep '^eco:' $(BUILD)/eco/eco.log

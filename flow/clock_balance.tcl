@@ -40,6 +40,24 @@ proc region_arrivals {clock samples} {
     return $arrivals
 }
 
+# Cells in front of one input, placed at its cell and kept from later repair
+proc pad_input {input cells prefix} {
+    set owner [file dirname $input]
+    set inst [[ord::get_db_block] findInst $owner]
+    lassign [$inst getLocation] x y
+    set touch [$inst isDoNotTouch]
+    unset_dont_touch [get_cells $owner]
+    foreach cell $cells {
+        set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $input] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_balance -net_name ${prefix}_balance_net]
+        set_dont_touch $inst
+    }
+    if {$touch} {
+        set_dont_touch [get_cells $owner]
+    }
+}
+
 # Pads every input that is more than least early against the latest, with delay gates and small
 # clock buffers of the given delays at the slow corner. A round fills four fifths of the gap, since a
 # pad that overshoots makes another branch the latest. Returns the inputs padded.
@@ -57,23 +75,25 @@ proc pad_inputs {arrivals prefix gate_delay buffer_delay least} {
         if {![llength $cells]} {
             set cells sky130_fd_sc_hd__clkbuf_2
         }
-        set owner [file dirname $input]
-        set inst [[ord::get_db_block] findInst $owner]
-        lassign [$inst getLocation] x y
-        set touch [$inst isDoNotTouch]
-        unset_dont_touch [get_cells $owner]
-        foreach cell $cells {
-            set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $input] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${prefix}_balance -net_name ${prefix}_balance_net]
-            set_dont_touch $inst
-        }
-        if {$touch} {
-            set_dont_touch [get_cells $owner]
-        }
+        pad_input $input $cells $prefix
         incr padded
     }
     puts [format "%s balance: latest %.3f ns, %d inputs padded" $prefix $latest $padded]
+    return $padded
+}
+
+# Pads every input that is at least half a buffer early against a fixed target with the nearest
+# whole number of clock buffers, so that rounds do not climb. Returns the inputs padded.
+proc pad_to_target {arrivals target prefix buffer_delay} {
+    set padded 0
+    dict for {input arrival} $arrivals {
+        set count [expr {int(round(($target - $arrival) / $buffer_delay))}]
+        if {$count > 0} {
+            pad_input $input [lrepeat $count sky130_fd_sc_hd__clkbuf_2] $prefix
+            incr padded
+        }
+    }
+    puts [format "%s balance: target %.3f ns, %d inputs padded" $prefix $target $padded]
     return $padded
 }
 
@@ -84,6 +104,29 @@ proc scan_arrivals {mux_clocks} {
     dict for {mux clock} $mux_clocks {
         set tree [expr {[mean_clock_arrival $clock func_slow] - [pin_arrival $mux/X $clock func_slow]}]
         dict set arrivals $mux/A1 [expr {[pin_arrival $mux/A1 scan_clk shift_slow] + $tree}]
+    }
+    return $arrivals
+}
+
+# On a routed layout the shift arrival of each mux's tree is read at its registers themselves, a
+# sample of about a hundred of them
+proc scan_tree_arrivals {mux_clocks} {
+    set arrivals {}
+    dict for {mux clock} $mux_clocks {
+        set pins [lmap pin [get_fanout -from [get_pins $mux/X] -endpoints_only] { get_full_name $pin }]
+        set pins [lsearch -all -inline -not $pins $mux/X]
+        if {![llength $pins]} {
+            error "clock balance: $mux drives no clock pin"
+        }
+        set step [expr {max(1, [llength $pins] / 96)}]
+        set values {}
+        for {set i 0} {$i < [llength $pins]} {incr i $step} {
+            lappend values [pin_arrival [lindex $pins $i] scan_clk shift_slow]
+        }
+        dict set arrivals $mux/A1 [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "clock balance: %s in shift, %d pins sampled of %d, mean %.3f ns, %.3f to %.3f" $mux \
+            [llength $values] [llength $pins] [dict get $arrivals $mux/A1] [tcl::mathfunc::min {*}$values] \
+            [tcl::mathfunc::max {*}$values]]
     }
     return $arrivals
 }

@@ -294,6 +294,40 @@ while 1 {
 puts [format "eco: worst register clock pin slew %.3f ns at the typical corner (%s), %d pins over %.3f ns after %d rounds of splits" \
     $worst $worst_pin [dict size $slow_pins] $clock_slew_limit $round]
 
+# Scan clock balance on extracted wires
+# The tree stage pads the muxes' scan inputs on estimated wires. On the routed layout of run rel38,
+# lanes 2 to 6 came 0.25 ns early in shift against core_clk's mean, for a scan_clk skew of 0.686 ns
+# at ss against the 0.6 ns limit, so the muxes are padded again here, before the hold repair, by
+# the mean shift arrival at each mux's registers. On this layout's own extraction the same skew
+# read 0.431 ns, so the arrivals are read on the extraction that sign-off makes, run outside at the
+# slow corner on the DEF (SIGNOFF_EXTRACT).
+proc read_signoff_slow {output} {
+    exec env CORNER=ss_100C_1v60 CORNER_RULES=$::env(RC_RULES_MAX) FLOW_INPUT=$output.def \
+        FLOW_OUTPUT=${output}_signoff_slow.spef sh -c $::env(SIGNOFF_EXTRACT) > ${output}_signoff_slow.log 2>@1
+    read_spef -corner shift_slow ${output}_signoff_slow.spef
+}
+
+# The target is the latest mean of the first reading. A clkbuf_2 in front of a mux took 0.15 to
+# 0.18 ns at ss there.
+source flow/clock_balance.tcl
+set mux_clocks [mux_clocks]
+read_signoff_slow $output
+set arrivals [scan_tree_arrivals $mux_clocks]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set round 0} {$round < 3} {incr round} {
+    if {![llength [lmap arrival [dict values $arrivals] { expr {$target - $arrival >= 0.08 ? 1 : [continue]} }]]} {
+        break
+    }
+    if {![routed_edit {
+        pad_to_target $arrivals $target scan_clk_eco 0.16
+    }]} {
+        break
+    }
+    read_signoff_slow $output
+    set arrivals [scan_tree_arrivals $mux_clocks]
+}
+read_extraction $output
+
 # Hold on extracted wires
 set hold [tcl::mathfunc::min {*}[lmap scene {func_slow func_fast shift_slow shift_fast} { worst_slack -min -scene $scene }]]
 puts [format "eco: worst hold slack %.3f ns" $hold]
@@ -317,6 +351,28 @@ while {[set violations [electrical_violations]] > 0 && $round < 4} {
     }
 }
 puts "eco: $violations pins over a slew or load limit after $round rounds"
+
+# Setup on extracted wires
+# The slew repair after the scan balance put four more buffers on lane 1's CODE_ERRORS path in
+# trial t38 (core_clk setup -0.200 ns at ss), so setup is repaired here when it has less than
+# 20 ps in hand, and the limits are read again after it.
+set setup [tcl::mathfunc::min {*}[lmap scene {func_slow shift_slow} { worst_slack -max -scene $scene }]]
+puts [format "eco: worst setup slack %.3f ns" $setup]
+if {$setup < 0.02} {
+    routed_edit {
+        repair_timing -setup -setup_margin 0.05 -few_cells
+    }
+    set violations [electrical_violations]
+    if {$violations > 0} {
+        puts "eco: $violations pins over a slew or load limit after the setup repair"
+        routed_edit {
+            repair_design_all -slew_margin 20 -cap_margin 10
+        }
+        set violations [electrical_violations]
+    }
+    puts [format "eco: worst setup slack %.3f ns after its repair, %d pins over a slew or load limit" \
+        [tcl::mathfunc::min {*}[lmap scene {func_slow shift_slow} { worst_slack -max -scene $scene }]] $violations]
+}
 lassign [typical_clock_pins $clock_slew_limit] worst worst_pin slow_pins
 puts [format "eco: worst register clock pin slew %.3f ns at the typical corner (%s) after the repairs" $worst $worst_pin]
 
