@@ -70,8 +70,8 @@ proc routed_edit {body} {
 
 # Clock pins at the typical corner
 # Sign-off holds every register's clock pin to 150 ps at the typical corner, on its own extraction,
-# which read lane 1's rx leaf at 170.5 ps where this extraction reads 148.9 ps (run rel21), so a pin
-# counts here from 0.125 ns.
+# which reads clock leaves up to about 15% slower than this extraction, so a pin counts here from
+# 0.125 ns.
 proc read_typical_extraction {output} {
     set_extraction_rules_file $::env(RC_RULES_NOM)
     extract_parasitics
@@ -140,8 +140,8 @@ proc iterm_xy {iterm} {
     list $x $y
 }
 
-# A clock tree leaf whose loads stand in groups far apart (lane 1's rx leaf in run rel21 drove three
-# registers beside the core and one 840 um away beside its lane) gets a copy of its driver, the same
+# A clock tree leaf whose loads stand in groups far apart (such as an rx leaf that drives registers
+# beside the core and one beside its lane) gets a copy of its driver, the same
 # cell on the same input net, so the same depth and polarity, at the centre of each group but the one
 # nearest the driver, and that group's loads move to it. Loads within 200 um of each other, by
 # single linkage, form a group. A leaf driven by a clock gate or by a port is not split. The driver itself moves to the centre of the group that it keeps.
@@ -295,20 +295,20 @@ puts [format "eco: worst register clock pin slew %.3f ns at the typical corner (
     $worst $worst_pin [dict size $slow_pins] $clock_slew_limit $round]
 
 # Scan clock balance on extracted wires
-# The tree stage pads the muxes' scan inputs on estimated wires. On the routed layout of run rel38,
-# lanes 2 to 6 came 0.25 ns early in shift against core_clk's mean, for a scan_clk skew of 0.686 ns
-# at ss against the 0.6 ns limit, so the muxes are padded again here, before the hold repair, by
-# the mean shift arrival at each mux's registers. On this layout's own extraction the same skew
-# read 0.431 ns, so the arrivals are read on the extraction that sign-off makes, run outside at the
-# slow corner on the DEF (SIGNOFF_EXTRACT).
+# The tree stage pads the muxes' scan inputs on estimated wires, which read the long core_clk and
+# hclk trees about 0.2 ns faster than extracted wires do, so the rx trees come early in shift and the
+# scan_clk skew can exceed its 0.6 ns limit at ss. The muxes are therefore padded again here, before
+# the hold repair, by the mean shift arrival at each mux's registers. This layout's own extraction
+# reads that skew about 0.25 ns lower than sign-off's, so the arrivals are read on the extraction
+# that sign-off makes, run outside at the slow corner on the DEF (SIGNOFF_EXTRACT).
 proc read_signoff_slow {output} {
     exec env CORNER=ss_100C_1v60 CORNER_RULES=$::env(RC_RULES_MAX) FLOW_INPUT=$output.def \
         FLOW_OUTPUT=${output}_signoff_slow.spef sh -c $::env(SIGNOFF_EXTRACT) > ${output}_signoff_slow.log 2>@1
     read_spef -corner shift_slow ${output}_signoff_slow.spef
 }
 
-# The target is the latest mean of the first reading. A clkbuf_2 in front of a mux took 0.15 to
-# 0.18 ns at ss there.
+# The target is the latest mean of the first reading. A clkbuf_2 in front of a mux adds 0.15 to
+# 0.18 ns at ss.
 source flow/clock_balance.tcl
 set mux_clocks [mux_clocks]
 read_signoff_slow $output
@@ -353,9 +353,9 @@ while {[set violations [electrical_violations]] > 0 && $round < 4} {
 puts "eco: $violations pins over a slew or load limit after $round rounds"
 
 # Setup on extracted wires
-# The slew repair after the scan balance put four more buffers on lane 1's CODE_ERRORS path in
-# trial t38 (core_clk setup -0.200 ns at ss), so setup is repaired here when it has less than
-# 20 ps in hand, and the limits are read again after it.
+# The hold and slew repairs after the scan balance can add buffers to a near-critical path (lane
+# 1's CODE_ERRORS counter is the closest), so setup is repaired here when it has less than 20 ps in
+# hand, and the limits are read again after it.
 set setup [tcl::mathfunc::min {*}[lmap scene {func_slow shift_slow} { worst_slack -max -scene $scene }]]
 puts [format "eco: worst setup slack %.3f ns" $setup]
 if {$setup < 0.02} {
