@@ -163,3 +163,9 @@ and their checks. ``scripts/bench_seeds --first 1 --last 100 --jobs 3`` at commi
 passed, every run 100 of 100 seeds, 3,897 s of simulation in all and at most 9.8 s a run. The
 workload's worst read-to-pin time was 32 cycles at 41 seeds and 33 at 59, and the lowest lane's
 rate 1.25006 Gbaud at 95 seeds and up to 1.25015 at the others.
+
+The same sweep at commit ``2e19b64`` (release 2.1's RTL with the mends of items 12 to 14 and the
+shared counter gate, and the bench of ``70521eb``), six runs side by side: 1,200 of 1,200 runs
+passed, every run 100 of 100 seeds, 2,750 s of simulation in all and at most 5.6 s a run. The
+workload's worst read-to-pin time was 32 cycles at 41 seeds and 33 at 59, and the lowest lane's
+rate 1.25006 Gbaud at 95 seeds and up to 1.25015 at the others.
