@@ -7,5 +7,6 @@ bind ptp_correction sfd_latency_monitor u_sfd_latency_monitor (
   .read_fresh(read_fresh),
   .in_sof(in_sof),
   .egress_sfd(egress_sfd),
+  .egress_owed_q(egress_owed_q),
   .sfd_latency(sfd_latency)
 );

@@ -1,4 +1,5 @@
-// Each SFD's read to egress time, against the correction stage's worst, bound into ptp_correction
+// Each SFD's read to egress time, against the correction stage's worst, and the egress events it
+// owes, bound into ptp_correction
 
 package sfd_latency_tally;
   int monitors = 0;
@@ -7,6 +8,7 @@ package sfd_latency_tally;
   int worst = 0;
   int most_in_flight = 0;
   int mismatches = 0;
+  int most_owed = 0;
 endpackage
 
 module sfd_latency_monitor (
@@ -17,6 +19,7 @@ module sfd_latency_monitor (
   input logic       read_fresh,
   input logic       in_sof,
   input logic [1:0] egress_sfd,
+  input logic [1:0] egress_owed_q,
   input logic [7:0] sfd_latency
 );
 
@@ -39,6 +42,16 @@ module sfd_latency_monitor (
   int sfds = 0;
   int most_in_flight = 0;
   int mismatches = 0;
+
+  // A word with two SFDs owes the second egress event to the next cycle without an SFD. Two such
+  // words owe at most two, and a third owed event would wrap the count.
+  int most_owed = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1 && egress_owed_q > most_owed) most_owed = egress_owed_q;
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) egress_owed_q <= 2'd2)
+    else $error("sfd_latency: lane %s owes %0d egress events", lane, egress_owed_q);
 
   always @(posedge core_clk) begin
     int marks;
@@ -73,17 +86,18 @@ module sfd_latency_monitor (
   end
 
   final begin
-    $display("sfd_latency: lane %s worst %0d cycles over %0d SFDs, up to %0d in flight, %0d mismatches",
-             lane, worst, sfds, most_in_flight, mismatches);
+    $display("sfd_latency: lane %s worst %0d cycles over %0d SFDs, up to %0d in flight, %0d mismatches, up to %0d owed",
+             lane, worst, sfds, most_in_flight, mismatches, most_owed);
     sfd_latency_tally::sfds += sfds;
     sfd_latency_tally::mismatches += mismatches;
     if (worst > sfd_latency_tally::worst) sfd_latency_tally::worst = worst;
     if (most_in_flight > sfd_latency_tally::most_in_flight) sfd_latency_tally::most_in_flight = most_in_flight;
+    if (most_owed > sfd_latency_tally::most_owed) sfd_latency_tally::most_owed = most_owed;
     sfd_latency_tally::finished++;
     if (sfd_latency_tally::finished == sfd_latency_tally::monitors)
-      $display("sfd_latency: overall worst %0d cycles over %0d SFDs in %0d lanes, up to %0d in flight, %0d mismatches",
+      $display("sfd_latency: overall worst %0d cycles over %0d SFDs in %0d lanes, up to %0d in flight, %0d mismatches, up to %0d owed",
                sfd_latency_tally::worst, sfd_latency_tally::sfds, sfd_latency_tally::monitors,
-               sfd_latency_tally::most_in_flight, sfd_latency_tally::mismatches);
+               sfd_latency_tally::most_in_flight, sfd_latency_tally::mismatches, sfd_latency_tally::most_owed);
   end
 
 endmodule
