@@ -629,7 +629,9 @@ characters a second over a 98.354 us frame is 12294.2 characters, times 75/64), 
 +-100 ppm on the client with +-20 ppm on the ODU0 gives 14405.6 to 14409.0.
 One frame's ``P`` strays further, since a frame holds whole words. At +100 ppm a frame of
 9836 core cycles can hold 6149 words, so ``P`` reaches 14412, and a fill error of 13 words
-allows Cm up to 14416.
+allows Cm up to 14416. The limit of 14424 carries 12308.5 characters a frame, a client about
+1160 ppm fast. A faster line fills the buffer until a word would overrun it, which stops the
+lane (Code-group synchronization above).
 
 =========================  =========================================================
 OPU0 overhead byte         Contents
