@@ -180,8 +180,9 @@ the PSI. The frame, FAS, MFAS, PM and JC bytes continue unbroken. Valid ODU0 ret
 three ODU0 frames (295 us) of the first ``rx_clk`` edge, while the other lanes stay exact. From
 that edge, the release and the rx side's reset (at most 0.772 us, as in the first-frame sum
 above), the window (32 ns), alignment and synchronization (at most 0.144 us + (L + 11) x 8 ns,
-12.4 us for 1522-byte frames) and the refill to the set point (256 words at one word per 16 ns,
-4.1 us) take at most 17.4 us, so the lane maps again inside the first ODU0 frame (98.3 us) after
+12.4 us for 1522-byte frames) and the refill to the set point (259 words at one word per 16 ns,
+4.1 us, since the three look-ahead words leave the buffer before it holds 256) take at most
+17.4 us, so the lane maps again inside the first ODU0 frame (98.3 us) after
 its clock returns, and a whole frame later its payload is mapped at its own Cm again.
 
 Lane front end
