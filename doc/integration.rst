@@ -127,9 +127,9 @@ on the west and east edges, 71 pins of ``vccd1`` and 71 of ``vssd1`` on each edg
 The block's supply nets carry the chip's names, ``vccd1`` and ``vssd1``, as the SRAMs' pins do
 (``VDD`` and ``VSS`` up to release 1.4). The chip connects them with met5 wires or a ring
 that meets these pins at both edges, since the block's IR figure assumes supply at both. The
-static drop budget is 2% of the supply for the whole chain. Sign-off gave the block 0.17%
-(3.00 mV) in release 2.1 (0.16% in release 2.0), so the chip grid must keep its own drop below
-the rest.
+static drop budget is 2% of the supply for the whole chain. Sign-off gave the block 0.16%
+(2.92 mV, run ``rel40``) in release 2.1 (0.16% in release 2.0), so the chip grid must keep its own
+drop below the rest.
 
 Keep-outs and halos
 -------------------
@@ -323,8 +323,8 @@ at ss came out 95 ps high, shift setup 619 ps high and the SPEF 18.5% low. With
 Figures of release 2.1
 ----------------------
 
-These figures are from release 2.1, the layout that ``make`` builds from commit ``2c32bd6``
-(sign-off run ``rel39``, every stage built in that run). Pins, pin order and outline are release
+These figures are from release 2.1, the layout that ``make`` builds from commit ``2e19b64``
+(sign-off run ``rel40``, every stage built in that run). Pins, pin order and outline are release
 1.4's and the supply pins release 2.0's (the project's pin checks). Slack is the worst of each
 check in sign-off's own timer sessions, from their reports. Insertion delays are from
 ``scripts/clock_report`` on the hand-off SPEF, which is sign-off's extraction.
@@ -332,23 +332,23 @@ check in sign-off's own timer sessions, from their reports. Insertion delays are
 ===================================  ==================================================
 Item                                 Figure
 ===================================  ==================================================
-Worst setup slack, func              +0.364 ns (ss, lane 1's CODE_ERRORS carry chain),
+Worst setup slack, func              +0.145 ns (ss, lane 1's CODE_ERRORS carry chain),
                                      +2.374 (tt), +3.145 (ff); recovery +3.074 ns (ss)
-Worst hold slack, func               +0.471 ns (ss), +0.241 (tt), +0.125 (ff); removal
-                                     +0.105 ns (ff)
-Worst setup slack, shift             +13.595 ns (ss), +16.148 (tt), +17.225 (ff);
-                                     recovery +19.630 ns (ss)
-Worst hold slack, shift              +0.471 ns (ss), +0.219 (tt), +0.124 (ff)
-Worst setup slack, capture           +13.595 ns (ss), +16.148 (tt), +17.225 (ff)
-Worst hold slack, capture            +0.471 ns (ss), +0.219 (tt), +0.124 (ff); no
-                                     crossing below +0.150 ns (ff)
-core_clk insertion, ss               3.708 to 4.197 ns, skew 0.489 ns
-rx_clk insertion, ss                 1.162 to 1.884 ns, skew at most 0.098 ns
-hclk insertion, ss                   3.112 to 3.464 ns, skew 0.352 ns
-scan_clk insertion, ss               6.525 to 7.211 ns, skew 0.686 ns (shift and
-                                     capture), over the 0.6 ns limit (open item)
+Worst hold slack, func               +0.468 ns (ss), +0.241 (tt), +0.125 (ff); removal
+                                     +0.106 ns (ff)
+Worst setup slack, shift             +13.917 ns (ss), +16.320 (tt), +17.340 (ff);
+                                     recovery +19.961 ns (ss)
+Worst hold slack, shift              +0.468 ns (ss), +0.241 (tt), +0.123 (ff)
+Worst setup slack, capture           +13.917 ns (ss), +16.320 (tt), +17.340 (ff)
+Worst hold slack, capture            +0.468 ns (ss), +0.241 (tt), +0.123 (ff); no
+                                     crossing below +0.161 ns (ff)
+core_clk insertion, ss               3.707 to 4.196 ns, skew 0.488 ns
+rx_clk insertion, ss                 1.165 to 1.885 ns, skew at most 0.098 ns
+hclk insertion, ss                   3.099 to 3.447 ns, skew 0.348 ns
+scan_clk insertion, ss               6.784 to 7.272 ns, skew 0.488 ns (shift and
+                                     capture)
 Clock slew at registers, tt          at most 143.5 ps (limit 150)
-Power, bench workload, tt            253.1 mW, 96.5 mW of it in the macros (estimate;
+Power, bench workload, tt            253.2 mW, 96.5 mW of it in the macros (estimate;
                                      255.4 mW in release 2.0)
 Static IR drop                       0.16% (2.9 mV), the worse rail
 Restart                              lane reset asserted at most 60 ns (6 core cycles)
@@ -365,9 +365,9 @@ The worst path of each setup and hold check, from sign-off's timer sessions:
 ====================  ========  ======================================================
 Check                 ns        Path
 ====================  ========  ======================================================
-func ss setup           +0.364  g_lane[1].u_parser.s1_char0_q[1]$_DFF_P_/Q to
+func ss setup           +0.145  g_lane[1].u_parser.s1_char1_q[5]$_DFF_P_/Q to
                                 g_lane[1].u_parser.code_errors[15]$_DFF_PN0_/D
-func ss hold            +0.471  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
+func ss hold            +0.468  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
                                 g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
 func tt setup           +2.374  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[8] to
                                 g_lane[6].u_map_buffer.stage_word_q[8]$_DFFE_PP_/D
@@ -377,29 +377,29 @@ func ff setup           +3.145  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[8] to
                                 g_lane[6].u_map_buffer.stage_word_q[8]$_DFFE_PP_/D
 func ff hold            +0.125  g_lane[2].u_transcoder.s8_bytes_q[2]$_DFFE_PP_/Q to
                                 g_lane[2].u_transcoder.s9_bytes_q[2]$_DFFE_PP_/D
-shift ss setup         +13.595  scan_lockup_15_0/Q to
+shift ss setup         +13.917  scan_lockup_15_0/Q to
                                 g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-shift ss hold           +0.471  u_regs.snapshot_q[551]$_DFF_P_/Q to
-                                u_regs.mirror_q[551]$_DFF_P_/D
-shift tt setup         +16.148  scan_lockup_15_0/Q to
+shift ss hold           +0.468  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
+                                g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
+shift tt setup         +16.320  scan_lockup_15_0/Q to
                                 g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-shift tt hold           +0.219  hwdata[27] to
-                                u_regs.scratch_q[27]$_DFFE_PN0P_/D
-shift ff setup         +17.225  scan_lockup_15_0/Q to
+shift tt hold           +0.241  g_lane[6].u_parser.s3_index_q[0]$_DFF_P_/Q to
+                                g_lane[6].u_parser.write_word[23]$_DFF_P_/D
+shift ff setup         +17.340  scan_lockup_15_0/Q to
                                 g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-shift ff hold           +0.124  u_regs.mirror_q[217]$_DFF_P_/Q to
+shift ff hold           +0.123  u_regs.mirror_q[217]$_DFF_P_/Q to
                                 u_regs.settings_q[21]$_DFFE_PN0P_/SCD
-capture ss setup       +13.595  scan_lockup_15_0/Q to
+capture ss setup       +13.917  scan_lockup_15_0/Q to
                                 g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-capture ss hold         +0.471  u_regs.snapshot_q[551]$_DFF_P_/Q to
-                                u_regs.mirror_q[551]$_DFF_P_/D
-capture tt setup       +16.148  scan_lockup_15_0/Q to
+capture ss hold         +0.468  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
+                                g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
+capture tt setup       +16.320  scan_lockup_15_0/Q to
                                 g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-capture tt hold         +0.219  hwdata[27] to
-                                u_regs.scratch_q[27]$_DFFE_PN0P_/D
-capture ff setup       +17.225  scan_lockup_15_0/Q to
+capture tt hold         +0.241  g_lane[6].u_parser.s3_index_q[0]$_DFF_P_/Q to
+                                g_lane[6].u_parser.write_word[23]$_DFF_P_/D
+capture ff setup       +17.340  scan_lockup_15_0/Q to
                                 g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-capture ff hold         +0.124  u_regs.mirror_q[217]$_DFF_P_/Q to
+capture ff hold         +0.123  u_regs.mirror_q[217]$_DFF_P_/Q to
                                 u_regs.settings_q[21]$_DFFE_PN0P_/SCD
 ====================  ========  ======================================================
 
@@ -413,6 +413,3 @@ Open items
 * The Liberty models leave out the exceptions with ``-to`` (the 10 ns bound to ``scan_out`` and
   the bounds on clock crossings), so they are tighter than the block on those paths.
 * Timing that involves an SRAM rests on typical-only views (above).
-* scan_clk's skew at ss is 0.686 ns in shift and capture, over the 0.6 ns limit. The rx trees of
-  lanes 2 to 6 reach their registers about 0.25 ns before core_clk's mean. A tester's scan
-  timing at ss must allow for it; hold in capture passes at every corner (above).

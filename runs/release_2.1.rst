@@ -482,3 +482,60 @@ restart phase, four-state reset, residence margin over 2,561 fields, SFD latency
 SFDs, and the read-back of the hand-off views within 50 ps), but for the clock report's scan_clk
 skew, which ``signoff/pending`` lists, so ``make signoff`` returned success. ``make equivalence`` on
 ``rel38``'s build, the same layout, proved all three comparisons.
+
+Scan clock balance in the ECO stage and release run rel40
+---------------------------------------------------------
+
+Trial ``t38``'s steps went into the ECO stage (``d4df7e2``): after the leaf splits the stage
+writes its DEF, runs the hand-off's extraction on it at ss (``SIGNOFF_EXTRACT``), reads the
+mean shift arrival of each clock mux's tree at about a hundred of its registers, and pads each
+mux's scan input with ``clkbuf_2`` cells towards the latest mean of that first reading, one
+buffer for every 0.16 ns that it lies early. The hold and slew repairs follow as before, and a
+setup repair follows them when the worst setup slack has less than 20 ps in hand, with the
+slew and load limits read again after it. ``signoff/pending`` has been empty since ``5a63f3b``.
+
+``rel40`` is ``make signoff SIGNOFF_FLAGS=--record`` in a clean worktree of ``2e19b64`` with an
+empty build folder and an empty environment. The stage padded 8 of the 9 muxes with 14 buffers
+in one round, towards hclk's 6.975 ns:
+
+.. code-block:: text
+
+   clock balance: g_lane\[6\].u_rx_clk_mux.u_mux in shift, 100 pins sampled of 300, mean 6.558 ns, 6.553 to 6.564
+   clock balance: u_hclk_mux.u_mux in shift, 98 pins sampled of 1075, mean 6.975 ns, 6.912 to 7.177
+   scan_clk_eco balance: target 6.975 ns, 8 inputs padded
+   clock balance: g_lane\[6\].u_rx_clk_mux.u_mux in shift, 100 pins sampled of 300, mean 7.109 ns, 7.103 to 7.115
+   eco: worst hold slack -0.210 ns
+   eco: 0 pins over a slew or load limit after 3 rounds
+   eco: worst setup slack -0.201 ns
+   eco: worst setup slack 0.050 ns after its repair, 0 pins over a slew or load limit
+
+The ECO stage took 940 s (558 s in ``rel38``); the flow's figures match the trial's exactly. The
+project's clock report on the hand-off SPEF:
+
+==========================  ==========================  ==========================
+scan_clk at ss              rel39                       rel40
+==========================  ==========================  ==========================
+earliest register           6.525 ns (lane 6)           6.784 ns
+latest register             7.211 ns (hclk)             7.272 ns
+skew, shift and capture     0.686 ns                    0.488 ns
+core_clk skew, func ss      0.489 ns                    0.488 ns
+==========================  ==========================  ==========================
+
+Sign-off ended::
+
+    PASS  mutants      2 of 2 items passed, 1815 s
+    PASS  electrical   28 of 28 items passed, 1865 s
+    PASS  slack        72 of 72 items passed, 1872 s
+    PASS  power        11 of 11 items passed, 1882 s
+    PASS  clocks       39 of 39 items passed, 2558 s
+    PASS  drc          3 of 3 items passed, 4052 s
+    SIGNOFF PASS oboe_gmp-gated: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed, the clock report included: floorplan (54.8%), scan
+flush of 16 chains, capture crossings (worst +0.161 ns at ff), pins and supply pins, restart
+phase (60 ns), four-state reset, residence margin (14 cycles over 2,561 fields, read-to-pin 32),
+SFD latency (21,770 SFDs, worst 38 cycles) and the read-back of the hand-off views within 50 ps.
+Against ``rel39`` the worst func setup at ss fell from +0.364 to +0.145 ns, on the same
+CODE_ERRORS carry chain that the repairs after the balance lengthen, and shift setup rose from
++13.595 to +13.917 ns. Hold, power (253.24 mW against 253.13), cell area (1,356,950 um2), clock
+slew (143.5 ps) and IR drop (0.16%) barely moved. Mutants and coverage are ``rel39``'s.
