@@ -539,3 +539,31 @@ Against ``rel39`` the worst func setup at ss fell from +0.364 to +0.145 ns, on t
 CODE_ERRORS carry chain that the repairs after the balance lengthen, and shift setup rose from
 +13.595 to +13.917 ns. Hold, power (253.24 mW against 253.13), cell area (1,356,950 um2), clock
 slew (143.5 ps) and IR drop (0.16%) barely moved. Mutants and coverage are ``rel39``'s.
+
+Bench checks after rel40
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three checks that had run only in unit testbenches or with forced signals moved into the bench
+and ``tests/sfd_latency``, with no change to the RTL:
+
+==============================  ===============================  ==================================
+Check                           Seen to fail on                  Clean RTL
+==============================  ===============================  ==================================
+``odd_offsets``: every lane     a front end whose candidate      lanes map again 4.55 to 4.70 us
+slips through all 20 offsets    survives a comma-less word only  after each slip (bound 5.472 us)
+with ``/C1/ /C2/`` (d90563d)    at even offsets (seeds 1, 2)
+``restart``: lane 1's rx_clk    overrun taken off the resync     stop 48 to 50 us after the rate
+8% fast until the buffer        input (lane still maps 54.1 us   change, maps again 4.9 to 5.8 us
+overruns (81fe4b6)              after the change)                later, other lanes exact
+``tests/sfd_latency``: owed     the decrement removed and the    at most 1 owed (``ptp_bursts``,
+egress events at most 2         stage's own assertion taken out  ``line_errors``)
+(626aa34)                       ("owes 3 egress events")
+==============================  ===============================  ==================================
+
+``signoff run --only lock,design,bench,coverage,mutants`` at ``39b43b4`` passed: bench 24 of 24,
+lines 99.48% (1,733 of 1,742; the fast lane reaches the Cm clamp at 14424), branches 99.27%,
+mutants 26 of 30 and 17 of 20 with the same survivors. ``signoff run --only gatesim`` at
+``f27e068`` on ``rel40``'s build passed 24 of 24. The bench cases of
+``tests/cases/bench_seeds.txt`` passed 12 of 12. The bench has never owed a second egress event,
+so the new assertion has not met the case that it guards, and the overrun is reached only with a
+line far outside the specification, without PTP traffic on it.
