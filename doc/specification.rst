@@ -761,9 +761,14 @@ or a loss of code-group synchronization) drops its look-ahead words and the SFDs
 the rest of its mapping state, so no wait outside mapping is counted. When the lane starts again,
 its three look-ahead words are read as soon as the buffer holds them, long before mapping starts.
 The first of them is the ``/I/`` word that completes the acquisition, so an SFD can only be among
-them behind at most two 0x55 bytes (``[/I/] [/S/ 55] [55 D5]``). Such an SFD is counted from that
-early read, outgrows the mark register and sets LATENCY to 255, and the correction stage's age
-assertion fails in simulation. A frame with the full preamble has its SFD in the fifth word.
+them behind at most two 0x55 bytes (``[/I/] [/S/ 55] [55 D5]``), in word 1 or 2 of the lane's first
+block. The correction stage does not count the wait from the third look-ahead read to the first
+block's read, which reads word 3 of that block. Such an SFD is therefore counted as read 3 - ``p``
+cycles before word 3, and LATENCY is 19 - ``p`` + ``D`` with ``D`` taken from the first block's first
+byte. At most 8 byte positions (``q`` up to 7 and one stuff byte) lie between that byte and the SFD
+byte, which are 4 payload slots, and with a row start (8 cycles) and the invalid cycles among them
+(at most 5) ``D`` is at most 17, so LATENCY is at most 35 for such an SFD. A frame with the full
+preamble has its SFD in the fifth word.
 
 Every SFD counts, however many are in flight. Runts of two words put up to one SFD in every
 second word, which can be a dozen SFDs within 44 cycles. The correction stage therefore keeps one

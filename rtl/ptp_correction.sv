@@ -708,9 +708,28 @@ module ptp_correction
   // SFD read to egress, worst case
   // Bit i of in_flight_q marks an SFD read i + 2 cycles ago that has not reached the east output register.
   // SFDs leave in order, so the highest bit is the oldest, and a word whose two SFDs leave together drops
-  // the two highest. While the lane maps, no SFD is older than 44 cycles, and the register spans 49. An SFD
-  // that would outgrow it reads 255, so LATENCY never reads low.
+  // the two highest. No SFD is older than 44 cycles, and the register spans 49. An SFD that would outgrow
+  // it reads 255, so LATENCY never reads low.
   localparam int AGE_SPAN = 48;
+
+  // After a lane clear the three look-ahead words are read as soon as the buffer holds them, long before
+  // the lane's first block. The marks stand still from the third read to the fourth, so an SFD among
+  // them is aged as if the first block's read had followed at once, and the wait before mapping is not
+  // counted.
+  logic [2:0] fresh_reads_q;
+  logic       age_paused;
+
+  assign age_paused = fresh_reads_q == 3'd3 && !(read_valid && read_fresh);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fresh_reads_q <= '0;
+    end else if (lane_clear) begin
+      fresh_reads_q <= '0;
+    end else if (read_valid && read_fresh && fresh_reads_q != 3'd4) begin
+      fresh_reads_q <= fresh_reads_q + 3'd1;
+    end
+  end
 
   logic [AGE_SPAN-1:0] in_flight_q;
   logic [AGE_SPAN-1:0] oldest;
@@ -760,7 +779,7 @@ module ptp_correction
   always_ff @(posedge core_clk) begin
     if (lane_clear) begin
       in_flight_q <= '0;
-    end else if (age_push || in_flight_q != '0) begin
+    end else if (!age_paused && (age_push || in_flight_q != '0)) begin
       in_flight_q <= {in_flight_next[AGE_SPAN-2:0], age_push};
     end
   end
@@ -831,6 +850,13 @@ module ptp_correction
       !age_lost;
   endproperty
   assert property (age_within_span);
+
+  // Nothing leaves while the look-ahead words wait for the first block.
+  property no_egress_in_pause;
+    @(posedge core_clk) disable iff (!core_rst_n || lane_clear)
+      age_paused |-> !egress_now;
+  endproperty
+  assert property (no_egress_in_pause);
 
   // The trailing-octet adjustment has settled before the octets arrive.
   property trail_after_field;
