@@ -9,6 +9,8 @@ package sfd_latency_tally;
   int most_in_flight = 0;
   int mismatches = 0;
   int most_owed = 0;
+  int lookahead_sfds = 0;
+  int lookahead_worst = 0;
 endpackage
 
 module sfd_latency_monitor (
@@ -43,6 +45,15 @@ module sfd_latency_monitor (
   int most_in_flight = 0;
   int mismatches = 0;
 
+  // The first three fresh reads after a lane clear are the look-ahead reads. An SFD among them, in
+  // place p (0 to 2), counts as read 3 - p cycles before the fourth fresh read, so the wait for the
+  // lane's first block is left out. Such SFDs stand first in read_edge and are dated at that read.
+  int fresh_reads = 0;
+  int lookahead_places[$];
+  bit lookahead[$];
+  int lookahead_sfds = 0;
+  int lookahead_worst = 0;
+
   // A word with two SFDs owes the second egress event to the next cycle without an SFD. Two such
   // words owe at most two, and a third owed event would wrap the count.
   int most_owed = 0;
@@ -58,6 +69,9 @@ module sfd_latency_monitor (
     edges++;
     if (core_rst_n !== 1'b1) begin
       read_edge.delete();
+      lookahead.delete();
+      lookahead_places.delete();
+      fresh_reads = 0;
       worst = 0;
       running = 0;
     end else begin
@@ -74,30 +88,49 @@ module sfd_latency_monitor (
           if (age > 255) age = 255;
           if (age > worst) worst = int'(age);
           sfds++;
+          if (lookahead.pop_front()) begin
+            lookahead_sfds++;
+            if (age > lookahead_worst) lookahead_worst = int'(age);
+          end
         end
       if (lane_clear) begin
         read_edge.delete();
-      end else if (read_valid && read_fresh && in_sof) begin
-        read_edge.push_back(edges - 3);
-        if (read_edge.size() > most_in_flight) most_in_flight = read_edge.size();
+        lookahead.delete();
+        lookahead_places.delete();
+        fresh_reads = 0;
+      end else if (read_valid && read_fresh) begin
+        if (fresh_reads == 3) begin
+          foreach (lookahead_places[i]) read_edge[i] = (edges - 3) - (3 - lookahead_places[i]);
+          lookahead_places.delete();
+        end
+        if (in_sof) begin
+          read_edge.push_back(edges - 3);
+          lookahead.push_back(fresh_reads < 3);
+          if (fresh_reads < 3) lookahead_places.push_back(fresh_reads);
+          if (read_edge.size() > most_in_flight) most_in_flight = read_edge.size();
+        end
+        if (fresh_reads < 4) fresh_reads++;
       end
       running = 1;
     end
   end
 
   final begin
-    $display("sfd_latency: lane %s worst %0d cycles over %0d SFDs, up to %0d in flight, %0d mismatches, up to %0d owed",
-             lane, worst, sfds, most_in_flight, mismatches, most_owed);
+    $display("sfd_latency: lane %s worst %0d cycles over %0d SFDs, up to %0d in flight, %0d mismatches, up to %0d owed, %0d look-ahead SFDs up to %0d cycles",
+             lane, worst, sfds, most_in_flight, mismatches, most_owed, lookahead_sfds, lookahead_worst);
     sfd_latency_tally::sfds += sfds;
     sfd_latency_tally::mismatches += mismatches;
     if (worst > sfd_latency_tally::worst) sfd_latency_tally::worst = worst;
     if (most_in_flight > sfd_latency_tally::most_in_flight) sfd_latency_tally::most_in_flight = most_in_flight;
     if (most_owed > sfd_latency_tally::most_owed) sfd_latency_tally::most_owed = most_owed;
+    sfd_latency_tally::lookahead_sfds += lookahead_sfds;
+    if (lookahead_worst > sfd_latency_tally::lookahead_worst) sfd_latency_tally::lookahead_worst = lookahead_worst;
     sfd_latency_tally::finished++;
     if (sfd_latency_tally::finished == sfd_latency_tally::monitors)
-      $display("sfd_latency: overall worst %0d cycles over %0d SFDs in %0d lanes, up to %0d in flight, %0d mismatches, up to %0d owed",
+      $display("sfd_latency: overall worst %0d cycles over %0d SFDs in %0d lanes, up to %0d in flight, %0d mismatches, up to %0d owed, %0d look-ahead SFDs up to %0d cycles",
                sfd_latency_tally::worst, sfd_latency_tally::sfds, sfd_latency_tally::monitors,
-               sfd_latency_tally::most_in_flight, sfd_latency_tally::mismatches, sfd_latency_tally::most_owed);
+               sfd_latency_tally::most_in_flight, sfd_latency_tally::mismatches, sfd_latency_tally::most_owed,
+               sfd_latency_tally::lookahead_sfds, sfd_latency_tally::lookahead_worst);
   end
 
 endmodule
