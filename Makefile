@@ -77,8 +77,10 @@ ROUTE_INPUTS := $(BUILD)/cts/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl fl
 ECO_INPUTS := $(BUILD)/route/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/eco.tcl flow/clock_balance.tcl \
 	flow/handoff_spef.tcl tools/handoff.mk $(FUNC_SDC) \
 	$(SHIFT_SDC)
+RECOVERY_INPUTS := $(BUILD)/eco/$(TOP).odb flow/load_scenes.tcl flow/metrics.tcl flow/extraction.tcl flow/recovery.tcl \
+	$(FUNC_SDC) $(SHIFT_SDC)
 GDS_INPUTS := $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEFS)
-HANDOFF_INPUTS := $(BUILD)/eco/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_INPUTS := $(BUILD)/recovery/$(TOP).odb flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_PICTURE_INPUTS := $(FINAL)/$(TOP).def flow/final_picture.tcl
 
 # Settings that reach a stage by the environment count as its inputs too
@@ -95,6 +97,28 @@ endif
 SETTINGS_cts := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(LEAF_GATE_SINKS)
 SETTINGS_route := $(SETTINGS) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_MIN)
 SETTINGS_eco := $(SETTINGS_route) $(CELL_LIB_TYPICAL) $(RC_RULES_NOM)
+
+# Recovery guards, derived in runs/recovery.rst. A cell goes one size down when every path through it
+# has RECOVERY_PICK of setup slack at the slow corner, and it keeps RECOVERY_SETUP_GUARD there, with
+# every pin on its nets clear of the paths within that much of each scene's worst setup and
+# RECOVERY_HOLD_WINDOW of its worst hold, and at least RECOVERY_HOLD_GUARD of hold slack in every
+# scene. Slew stays under RECOVERY_SLEW_LIMIT (ns) and the load under RECOVERY_CAP_SHARE of the cell's
+# limit. A cell that drives more than RECOVERY_LONG_WIRE (pF) of wire keeps its size, and a size is
+# taken only if it is RECOVERY_MIN_SITES sites narrower.
+RECOVERY_PICK := 0.8
+RECOVERY_SETUP_GUARD := 0.4
+RECOVERY_HOLD_GUARD := 0.2
+RECOVERY_HOLD_WINDOW := 0.12
+RECOVERY_MIN_SITES := 2
+RECOVERY_LONG_WIRE := 0.1
+RECOVERY_SLEW_LIMIT := 0.8
+RECOVERY_CAP_SHARE := 0.9
+RECOVERY_ROUNDS := 4
+RECOVERY_SETTINGS = RECOVERY_SETUP_PICK=$(RECOVERY_PICK) RECOVERY_SETUP_GUARD=$(RECOVERY_SETUP_GUARD) \
+	RECOVERY_HOLD_GUARD=$(RECOVERY_HOLD_GUARD) RECOVERY_HOLD_WINDOW=$(RECOVERY_HOLD_WINDOW) \
+	RECOVERY_SLEW_LIMIT=$(RECOVERY_SLEW_LIMIT) RECOVERY_CAP_SHARE=$(RECOVERY_CAP_SHARE) RECOVERY_ROUNDS=$(RECOVERY_ROUNDS) \
+	RECOVERY_MIN_SITES=$(RECOVERY_MIN_SITES) RECOVERY_LONG_WIRE=$(RECOVERY_LONG_WIRE)
+SETTINGS_recovery = $(SETTINGS_eco) $(RECOVERY_SETTINGS)
 SETTINGS_gds := $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS)
 SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN) \
 	$(SUPPLY_POWER) $(SUPPLY_GROUND)
@@ -108,11 +132,12 @@ SETTINGS_handoff := $(SETTINGS) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) $(RC_RULES_
 #   cts        port buffers, clock muxes to their ports, clock trees, scan_clk branches, repair in
 #              both modes at both corners
 #   route      global route, antennas, repair, detailed route, electrical repair, fill
-#   eco        rounds of electrical repair on extracted wires until none is over a limit; final DEF and netlist
+#   eco        rounds of electrical repair on extracted wires until none is over a limit
+#   recovery   cells with spare slack one size down in place, their nets routed again; final DEF and netlist
 #   gds        final DEF streamed with the cells' and SRAMs' layouts
 #   handoff    GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF for each corner
 #   clocks     insertion delay and skew of every clock, every mode, every corner
-.PHONY: all flow synth floorplan pdn place report picture cts route eco gds handoff clocks final-picture signoff four-state residence-margin sfd-latency \
+.PHONY: all flow synth floorplan pdn place report picture cts route eco recovery gds handoff clocks final-picture signoff four-state residence-margin sfd-latency \
 	bench-seeds bench-cases capture-crossings \
 	versions clean FORCE
 .DELETE_ON_ERROR:
@@ -131,6 +156,7 @@ picture: $(BUILD)/place.png
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
+recovery: $(BUILD)/recovery/$(TOP).odb
 gds: $(FINAL)/$(TOP).gds
 ifneq ($(CLOCK_GATE),)
 handoff: $(HANDOFF)/$(TOP).gds
@@ -143,7 +169,7 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report \
-		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+		$(BUILD)/place.png $(BUILD)/*.sum $(BUILD)/scan_chains.* $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/recovery \
 		$(FINAL) $(HANDOFF) $(BUILD)/clocks $(BUILD)/final.png $(BUILD)/gds $(BUILD)/signoff \
 		$(BUILD)/model.sdc $(BUILD)/handoff_* $(BUILD)/final-picture $(BUILD)/scan_flush $(BUILD)/layout.png
 
@@ -163,6 +189,7 @@ $(BUILD)/picture.sum: $(PICTURE_INPUTS) tools/tools.mk
 $(BUILD)/cts.sum: $(CTS_INPUTS) tools/tools.mk
 $(BUILD)/route.sum: $(ROUTE_INPUTS) tools/tools.mk
 $(BUILD)/eco.sum: $(ECO_INPUTS) tools/tools.mk
+$(BUILD)/recovery.sum: $(RECOVERY_INPUTS) tools/tools.mk
 $(BUILD)/gds.sum: $(GDS_INPUTS) tools/tools.mk
 $(BUILD)/handoff.sum: $(HANDOFF_INPUTS) tools/tools.mk
 $(BUILD)/final-picture.sum: $(FINAL_PICTURE_INPUTS) tools/tools.mk
@@ -243,12 +270,20 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route.sum
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco.sum
 	$(call stage,eco,FLOW_INPUT=$(BUILD)/route/$(TOP).odb FLOW_OUTPUT=$(BUILD)/eco/$(TOP) \
 		SIGNOFF_EXTRACT="$(HANDOFF_RUN) flow/handoff_spef.tcl" $(PNR_RUN) flow/eco.tcl)
-	@mkdir -p $(FINAL)
-	cp $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(FINAL)/
 	@grep '^eco:' $(BUILD)/eco/eco.log
 	@cat $(BUILD)/eco/$(TOP).metrics
 
-$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco/$(TOP)_slow.spef $(BUILD)/eco/$(TOP)_fast.spef: $(BUILD)/eco/$(TOP).odb
+
+$(BUILD)/recovery/$(TOP).odb: $(BUILD)/recovery.sum $(BUILD)/eco/$(TOP)_slow.spef $(BUILD)/eco/$(TOP)_fast.spef
+	$(call stage,recovery,$(RECOVERY_SETTINGS) FLOW_INPUT=$(BUILD)/eco/$(TOP).odb FLOW_INPUT_SPEF=$(BUILD)/eco/$(TOP) \
+		FLOW_OUTPUT=$(BUILD)/recovery/$(TOP) $(PNR_RUN) flow/recovery.tcl)
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/recovery/$(TOP).def $(BUILD)/recovery/$(TOP).v $(FINAL)/
+	@grep '^recovery:' $(BUILD)/recovery/recovery.log | grep -v '^recovery:   '
+	@cat $(BUILD)/recovery/$(TOP).metrics
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/recovery/$(TOP).odb
 
 $(FINAL)/$(TOP).gds: $(BUILD)/gds.sum
 	$(call stage,gds,$(GDS_RUN) flow/gds.py $(FINAL)/$(TOP).def $@ --tech $(LAYOUT_TECH) \
@@ -262,7 +297,7 @@ include gated.mk
 # capacitance than the layout tool's own. The LEF and the netlist with supplies come with the typical corner.
 include tools/handoff.mk
 
-HANDOFF_DB := $(BUILD)/eco/$(TOP).odb
+HANDOFF_DB := $(BUILD)/recovery/$(TOP).odb
 HANDOFF_FINAL := $(FINAL)
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

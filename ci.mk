@@ -1,5 +1,5 @@
 # Landing checks, run by .ci/run as `make ci`, on the shipped design (gated.mk): function and mutants,
-# the layout at full size through detailed routing and its ECO stage, constraints and taps of the
+# the layout at full size through detailed routing and its ECO and recovery stages, constraints and taps of the
 # placed design, the layout checks that the router's result must pass, the pins against the committed
 # pin files, equivalence of the netlists with the RTL, and the project's own checks. The goals need
 # the bench's figures and the layout's together, so make signoff checks them. A miss passes only where
@@ -27,9 +27,9 @@ ci-cases:
 	scripts/bench_seeds --design design.json --work $(CI)/bench_cases --cases tests/cases/bench_seeds.txt \
 		--jobs 4 --optimize=-O0
 
-# The layout through its ECO stage
+# The layout through its ECO and recovery stages
 ci-flow: $(BUILD)/synth/$(TOP).v
-	$(MAKE) --no-print-directory $(GATED_SETTINGS) screen eco
+	$(MAKE) --no-print-directory $(GATED_SETTINGS) screen recovery
 
 ci-early: ci-flow
 	signoff run $(GATED_TOML) --early $(GATED_BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(CI)/early

@@ -3,7 +3,7 @@
 # below.
 #   synth          the RTL's synthesis at the mission clock (build/flow/synth), at the top
 #   gated-synth    that netlist with a gate for each part of an enable bank
-#   gated-place .. gated-eco, gated-gds   the base flow's stages on it
+#   gated-place .. gated-recovery, gated-gds   the base flow's stages on it
 #   flow           the layout to its GDS, hand-off views and pictures (gated-flow)
 #   signoff        its sign-off and the project's own checks on it
 # The floorplan keeps release 1.4's signal pins, from constraints/pins.def, and the power grid draws
@@ -27,7 +27,7 @@ GATED_SETTINGS = BUILD=$(GATED_BUILD) THREADS=8 GATED_SOURCE=$(BUILD)/synth/$(TO
 	CLOCK_GATE=$(GATED_CELL) CLOCK_GATE_BITS=$(GATED_BITS) CLOCK_GATE_EXCEPT="$(foreach p,$(GATED_EXCEPT),'$(p)')" \
 	SUPPLY_POWER=vccd1 SUPPLY_GROUND=vssd1 LEAF_GATE_SINKS=16 CLOCK_GATE_REGROUP=1 PIN_DEF=constraints/pins.def
 
-GATED_STAGES := synth floorplan pdn place report picture screen cts route eco gds handoff final-picture layout-picture
+GATED_STAGES := synth floorplan pdn place report picture screen cts route eco recovery gds handoff final-picture layout-picture
 .PHONY: $(GATED_STAGES:%=gated-%) gated gated-flow gated-checks gated-signoff screen
 gated: gated-screen gated-gds
 

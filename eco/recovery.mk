@@ -1,31 +1,12 @@
 # Area and power recovery of release 1.4 on release 1.3's routed database (the functional ECO of
 # eco/sync.mk). Cells with spare slack go one size down where they stand and their nets are routed
 # again. The function, the clock tree, the scan chains and every other cell stay as they are.
-#   recovery_layout  resizing under the guards below, incremental routing, antennas, fill and extraction
+#   recovery_layout  resizing under the Makefile's guards, incremental routing, antennas, fill and extraction
 #   recovery_gds     the recovered layout's GDS
 RECOVERY_FINAL := $(BUILD)/recovery_final
 
-# Guards, derived in runs/recovery.rst. A cell is taken when every path through it has RECOVERY_PICK of
-# setup slack at the slow corner, and it keeps RECOVERY_SETUP_GUARD there, with every pin on its nets
-# clear of the paths within that much of each scene's worst setup and RECOVERY_HOLD_WINDOW of its
-# worst hold, and at least RECOVERY_HOLD_GUARD of hold slack in every scene. Slew stays under
-# RECOVERY_SLEW_LIMIT (ns) and the load under RECOVERY_CAP_SHARE of the cell's limit. A cell that
-# drives more than RECOVERY_LONG_WIRE (pF) of wire keeps its size, since a detour of the rerouted net
-# can nearly double that. A size is taken only if it is RECOVERY_MIN_SITES sites narrower, so that
-# each rerouted net buys some area.
-RECOVERY_PICK := 0.8
-RECOVERY_SETUP_GUARD := 0.4
-RECOVERY_HOLD_GUARD := 0.2
-RECOVERY_HOLD_WINDOW := 0.12
-RECOVERY_MIN_SITES := 2
-RECOVERY_LONG_WIRE := 0.1
-RECOVERY_SLEW_LIMIT := 0.8
-RECOVERY_CAP_SHARE := 0.9
-RECOVERY_ROUNDS := 4
-RECOVERY_SETTINGS = RECOVERY_SETUP_PICK=$(RECOVERY_PICK) RECOVERY_SETUP_GUARD=$(RECOVERY_SETUP_GUARD) \
-	RECOVERY_HOLD_GUARD=$(RECOVERY_HOLD_GUARD) RECOVERY_HOLD_WINDOW=$(RECOVERY_HOLD_WINDOW) \
-	RECOVERY_SLEW_LIMIT=$(RECOVERY_SLEW_LIMIT) RECOVERY_CAP_SHARE=$(RECOVERY_CAP_SHARE) RECOVERY_ROUNDS=$(RECOVERY_ROUNDS) \
-	RECOVERY_MIN_SITES=$(RECOVERY_MIN_SITES) RECOVERY_LONG_WIRE=$(RECOVERY_LONG_WIRE)
+# The guards (RECOVERY_SETTINGS) are the main Makefile's, where the gated layout's recovery stage uses
+# them too.
 
 .PHONY: recovery-layout recovery-gds recovery
 recovery-layout: $(BUILD)/recovery_layout/$(TOP).odb

@@ -1,5 +1,5 @@
-# Area and power recovery on the routed database of the functional ECO: cells with spare slack go
-# one size down in place, their nets are routed again, and nothing else moves
+# Area and power recovery on a routed database: cells with spare slack go one size down in place,
+# their nets are routed again, and nothing else moves
 source flow/load_scenes.tcl
 source flow/metrics.tcl
 source flow/extraction.tcl
