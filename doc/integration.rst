@@ -4,21 +4,23 @@ Integration notes
 Oboe-GMP goes to chip integration as one hard block, ``oboe_gmp``, 3240 x 2160 um on sky130hd,
 with its grid on met1, met4 and met5 and signals on met1 to met4. ``make handoff`` writes every
 view into ``build/gated/handoff``, and ``make handoff-check`` reads them back as a chip would.
-The views are those of release 2.1: the layout of the RTL with clock gates on the register banks
-that load on a shared enable, built by the same flow as release 2.0's. Release 2.1 changes what the
-block does at its ports in the ways listed below, all of them mends of defects in release 2.0
-(the records hold them). It keeps release 1.4's outline, every signal pin's layer, box and place
+The views are those of release 2.2: the layout of the RTL with clock gates on the register banks
+that load on a shared enable, built by the same flow as release 2.0's with a recovery stage after
+its ECO stage. Release 2.1 changed what the block does at its ports in the ways listed below, all
+of them mends of defects in release 2.0 (the records hold them). Release 2.2 changes one thing more
+at the ports: a lane's LATENCY field no longer counts the wait before mapping for an SFD right
+after synchronization, which had set it to 255. It keeps release 1.4's outline, every signal pin's layer, box and place
 and the pin order, and release 2.0's supply pin shapes, with the supply nets named ``vccd1`` and
-``vssd1`` (`What release 2.1 changes for the chip`_). Most of what follows holds for any layout of
+``vssd1`` (`What releases 2.1 and 2.2 change for the chip`_). Most of what follows holds for any layout of
 the block. The figures that change with each layout (pin spans, insertion delays, slack) are
-collected in `Figures of release 2.1`_, so they can be refreshed in one place. Release 2.0's and
+collected in `Figures of release 2.2`_, so they can be refreshed in one place. Release 2.0's and
 1.4's views are built at commit ``d9f088b`` of the repository.
 
-What release 2.1 changes for the chip
--------------------------------------
+What releases 2.1 and 2.2 change for the chip
+---------------------------------------------
 
 =========================  ===================================================================
-Item                       Release 2.1 against release 2.0
+Item                       Releases 2.1 and 2.2 against release 2.0
 =========================  ===================================================================
 Function at the ports      JC bytes follow G.709 Annex D (the old Cm with the increment or
                            decrement pattern inverted for steps of one or two); 64B/65B
@@ -30,7 +32,10 @@ Function at the ports      JC bytes follow G.709 Annex D (the old Cm with the in
                            corrections hold with 0x55 0xD5 after the SFD and after a runt,
                            IPv6 trailing octets at an odd offset keep the UDP checksum, an
                            IPv6 event message without them passes uncorrected, and a frame
-                           that ends inside an edited field keeps its ending character
+                           that ends inside an edited field keeps its ending character. In
+                           release 2.2 LATENCY counts an SFD right behind the word that
+                           synchronizes a lane from the lane's first block, as the
+                           specification's Read-to-pin time section states
 Timing models              new Liberty models and SPEF for each corner, written from the new
                            layout; the port budgets and the constraints are unchanged, the
                            insertion delays differ (figures below)
@@ -128,7 +133,7 @@ The block's supply nets carry the chip's names, ``vccd1`` and ``vssd1``, as the 
 (``VDD`` and ``VSS`` up to release 1.4). The chip connects them with met5 wires or a ring
 that meets these pins at both edges, since the block's IR figure assumes supply at both. The
 static drop budget is 2% of the supply for the whole chain. Sign-off gave the block 0.16%
-(2.92 mV, run ``rel40``) in release 2.1 (0.16% in release 2.0), so the chip grid must keep its own
+(2.95 mV, run ``rel42``) in release 2.2 (0.16% in release 2.1 and in release 2.0), so the chip grid must keep its own
 drop below the rest.
 
 Keep-outs and halos
@@ -320,11 +325,11 @@ at ss came out 95 ps high, shift setup 619 ps high and the SPEF 18.5% low. With
 ``set_propagated_clock`` removed from the func SDC, three of the four func figures were off by
 56 to 90 ps.
 
-Figures of release 2.1
+Figures of release 2.2
 ----------------------
 
-These figures are from release 2.1, the layout that ``make`` builds from commit ``2e19b64``
-(sign-off run ``rel40``, every stage built in that run). Pins, pin order and outline are release
+These figures are from release 2.2, the layout that ``make`` builds from commit ``4fc7de6``
+(sign-off run ``rel42``, every stage built in that run). Pins, pin order and outline are release
 1.4's and the supply pins release 2.0's (the project's pin checks). Slack is the worst of each
 check in sign-off's own timer sessions, from their reports. Insertion delays are from
 ``scripts/clock_report`` on the hand-off SPEF, which is sign-off's extraction.
@@ -332,31 +337,32 @@ check in sign-off's own timer sessions, from their reports. Insertion delays are
 ===================================  ==================================================
 Item                                 Figure
 ===================================  ==================================================
-Worst setup slack, func              +0.145 ns (ss, lane 1's CODE_ERRORS carry chain),
-                                     +2.374 (tt), +3.145 (ff); recovery +3.074 ns (ss)
-Worst hold slack, func               +0.468 ns (ss), +0.241 (tt), +0.125 (ff); removal
-                                     +0.106 ns (ff)
-Worst setup slack, shift             +13.917 ns (ss), +16.320 (tt), +17.340 (ff);
-                                     recovery +19.961 ns (ss)
-Worst hold slack, shift              +0.468 ns (ss), +0.241 (tt), +0.123 (ff)
-Worst setup slack, capture           +13.917 ns (ss), +16.320 (tt), +17.340 (ff)
-Worst hold slack, capture            +0.468 ns (ss), +0.241 (tt), +0.123 (ff); no
-                                     crossing below +0.161 ns (ff)
-core_clk insertion, ss               3.707 to 4.196 ns, skew 0.488 ns
-rx_clk insertion, ss                 1.165 to 1.885 ns, skew at most 0.098 ns
-hclk insertion, ss                   3.099 to 3.447 ns, skew 0.348 ns
-scan_clk insertion, ss               6.784 to 7.272 ns, skew 0.488 ns (shift and
+Worst setup slack, func              +0.421 ns (ss, lane 5's read hold into the mapping
+                                     buffer's read pointer), +2.630 (tt), +3.300 (ff);
+                                     recovery +2.003 ns (ss)
+Worst hold slack, func               +0.424 ns (ss), +0.244 (tt), +0.131 (ff); removal
+                                     +0.123 ns (ff)
+Worst setup slack, shift             +15.325 ns (ss), +16.917 (tt), +17.506 (ff);
+                                     recovery +16.431 ns (ss)
+Worst hold slack, shift              +0.424 ns (ss), +0.235 (tt), +0.121 (ff)
+Worst setup slack, capture           +15.325 ns (ss), +16.917 (tt), +17.506 (ff)
+Worst hold slack, capture            +0.424 ns (ss), +0.235 (tt), +0.121 (ff); no
+                                     crossing below +0.172 ns (ff)
+core_clk insertion, ss               3.762 to 4.263 ns, skew 0.501 ns
+rx_clk insertion, ss                 1.558 to 1.999 ns, skew at most 0.171 ns
+hclk insertion, ss                   2.897 to 3.103 ns, skew 0.206 ns
+scan_clk insertion, ss               6.808 to 7.334 ns, skew 0.526 ns (shift and
                                      capture)
-Clock slew at registers, tt          at most 143.5 ps (limit 150)
-Power, bench workload, tt            253.2 mW, 96.5 mW of it in the macros (estimate;
+Clock slew at registers, tt          at most 132.5 ps (limit 150)
+Power, bench workload, tt            251.4 mW, 96.5 mW of it in the macros (estimate;
                                      255.4 mW in release 2.0)
-Static IR drop                       0.16% (2.9 mV), the worse rail
+Static IR drop                       0.16% (2.95 mV), the worse rail
 Restart                              lane reset asserted at most 60 ns (6 core cycles)
                                      after the last rx_clk edge, at every phase (limit 8
                                      cycles); the lane maps again within the derived
                                      17.4 us; the other lanes stay exact against the
                                      model (bench run ``restart``)
-Scan                                 16 chains of 1,645 or 1,646 flops, all flushed at
+Scan                                 16 chains of 1,647 or 1,648 flops, all flushed at
                                      25 MHz on the final netlist
 ===================================  ==================================================
 
@@ -365,42 +371,42 @@ The worst path of each setup and hold check, from sign-off's timer sessions:
 ====================  ========  ======================================================
 Check                 ns        Path
 ====================  ========  ======================================================
-func ss setup           +0.145  g_lane[1].u_parser.s1_char1_q[5]$_DFF_P_/Q to
-                                g_lane[1].u_parser.code_errors[15]$_DFF_PN0_/D
-func ss hold            +0.468  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
-                                g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
-func tt setup           +2.374  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[8] to
-                                g_lane[6].u_map_buffer.stage_word_q[8]$_DFFE_PP_/D
-func tt hold            +0.241  g_lane[6].u_parser.s3_index_q[0]$_DFF_P_/Q to
-                                g_lane[6].u_parser.write_word[23]$_DFF_P_/D
-func ff setup           +3.145  g_lane[6].u_map_buffer.u_ram.u_macro/dout1[8] to
-                                g_lane[6].u_map_buffer.stage_word_q[8]$_DFFE_PP_/D
-func ff hold            +0.125  g_lane[2].u_transcoder.s8_bytes_q[2]$_DFFE_PP_/Q to
-                                g_lane[2].u_transcoder.s9_bytes_q[2]$_DFFE_PP_/D
-shift ss setup         +13.917  scan_lockup_15_0/Q to
-                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-shift ss hold           +0.468  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
-                                g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
-shift tt setup         +16.320  scan_lockup_15_0/Q to
-                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-shift tt hold           +0.241  g_lane[6].u_parser.s3_index_q[0]$_DFF_P_/Q to
-                                g_lane[6].u_parser.write_word[23]$_DFF_P_/D
-shift ff setup         +17.340  scan_lockup_15_0/Q to
-                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-shift ff hold           +0.123  u_regs.mirror_q[217]$_DFF_P_/Q to
-                                u_regs.settings_q[21]$_DFFE_PN0P_/SCD
-capture ss setup       +13.917  scan_lockup_15_0/Q to
-                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-capture ss hold         +0.468  g_lane[2].u_map_buffer.read_address_q[4]$_DFFE_PP_/Q to
-                                g_lane[2].u_map_buffer.u_ram.u_macro/addr1[4]
-capture tt setup       +16.320  scan_lockup_15_0/Q to
-                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-capture tt hold         +0.241  g_lane[6].u_parser.s3_index_q[0]$_DFF_P_/Q to
-                                g_lane[6].u_parser.write_word[23]$_DFF_P_/D
-capture ff setup       +17.340  scan_lockup_15_0/Q to
-                                g_lane[4].u_frontend.u_monitor_reset.stage_q[1]$_DFF_PN0_/SCD
-capture ff hold         +0.123  u_regs.mirror_q[217]$_DFF_P_/Q to
-                                u_regs.settings_q[21]$_DFFE_PN0P_/SCD
+func ss setup           +0.421  g_lane[5].u_correction.head_ready_q$_DFF_PN0_/Q to
+                                g_lane[5].u_map_buffer.read_pointer_q[7]$_DFFE_PN0P_/D
+func ss hold            +0.424  g_lane[5].u_map_buffer.write_data_q[30]$_DFFE_PP_/Q to
+                                g_lane[5].u_map_buffer.u_ram.u_macro/din0[30]
+func tt setup           +2.630  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[2] to
+                                g_lane[4].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
+func tt hold            +0.244  g_lane[4].u_parser.s3_char0_q[0]$_DFF_P_/Q to
+                                g_lane[4].u_parser.write_word[0]$_DFF_P_/D
+func ff setup           +3.300  g_lane[2].u_map_buffer.u_ram.u_macro/dout1[22] to
+                                g_lane[2].u_map_buffer.stage_word_q[22]$_DFFE_PP_/D
+func ff hold            +0.131  g_lane[2].u_parser.frames[26]$_DFF_PN0_/Q to
+                                u_regs.snapshot_q[299]$_DFF_P_/D
+shift ss setup         +15.325  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[2] to
+                                g_lane[4].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
+shift ss hold           +0.424  g_lane[5].u_map_buffer.write_data_q[30]$_DFFE_PP_/Q to
+                                g_lane[5].u_map_buffer.u_ram.u_macro/din0[30]
+shift tt setup         +16.917  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[2] to
+                                g_lane[4].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
+shift tt hold           +0.235  g_lane[4].u_transcoder.s8_sfd_q[6]$_DFFE_PP_/Q to
+                                g_lane[4].u_transcoder.s8_sfd_q[2]$_DFFE_PP_/SCD
+shift ff setup         +17.506  g_lane[2].u_map_buffer.u_ram.u_macro/dout1[22] to
+                                g_lane[2].u_map_buffer.stage_word_q[22]$_DFFE_PP_/D
+shift ff hold           +0.121  g_lane[0].u_correction.s3_chars_q[10]$_DFFE_PP_/Q to
+                                g_lane[0].u_correction.edited_q$_DFFE_PN0P_/SCD
+capture ss setup       +15.325  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[2] to
+                                g_lane[4].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
+capture ss hold         +0.424  g_lane[5].u_map_buffer.write_data_q[30]$_DFFE_PP_/Q to
+                                g_lane[5].u_map_buffer.u_ram.u_macro/din0[30]
+capture tt setup       +16.917  g_lane[4].u_map_buffer.u_ram.u_macro/dout1[2] to
+                                g_lane[4].u_map_buffer.stage_word_q[2]$_DFFE_PP_/D
+capture tt hold         +0.235  g_lane[4].u_transcoder.s8_sfd_q[6]$_DFFE_PP_/Q to
+                                g_lane[4].u_transcoder.s8_sfd_q[2]$_DFFE_PP_/SCD
+capture ff setup       +17.506  g_lane[2].u_map_buffer.u_ram.u_macro/dout1[22] to
+                                g_lane[2].u_map_buffer.stage_word_q[22]$_DFFE_PP_/D
+capture ff hold         +0.121  g_lane[0].u_correction.s3_chars_q[10]$_DFFE_PP_/Q to
+                                g_lane[0].u_correction.edited_q$_DFFE_PN0P_/SCD
 ====================  ========  ======================================================
 
 Open items

@@ -169,3 +169,14 @@ shared counter gate, and the bench of ``70521eb``), six runs side by side: 1,200
 passed, every run 100 of 100 seeds, 2,750 s of simulation in all and at most 5.6 s a run. The
 workload's worst read-to-pin time was 32 cycles at 41 seeds and 33 at 59, and the lowest lane's
 rate 1.25006 Gbaud at 95 seeds and up to 1.25015 at the others.
+
+Release 2.2
+-----------
+
+The same sweep at commit ``4fc7de6`` (release 2.2's RTL and the bench of ``5ec3bcf``, with event
+frames right after a loss of synchronization in ``line_errors`` and ``ahb_reset``), four runs side
+by side: 1,200 of 1,200 runs passed, every run 100 of 100 seeds, 3,282 s of simulation in all and
+at most 9.9 s a run. The workload's worst read-to-pin time was 32 cycles at 41 seeds and 33 at 59,
+and the lowest lane's rate 1.25006 Gbaud at 95 seeds and up to 1.25015 at the others. In
+``ahb_reset`` lane 1's LATENCY read 21 cycles after its first SFD, one among the look-ahead words,
+at every seed.

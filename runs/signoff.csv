@@ -17,20 +17,20 @@ oboe_gmp,timed_endpoints,177593
 oboe_gmp,wire_length_um,6.32822e+06
 oboe_gmp-gated,bench_lane_gbaud,1.25006
 oboe_gmp-gated,bench_worst_read_to_pin_cycles,32
-oboe_gmp-gated,cell_area_um2,1.35695e+06
+oboe_gmp-gated,cell_area_um2,1.3599e+06
 oboe_gmp-gated,core_area_um2,6.9389e+06
 oboe_gmp-gated,die_area_um2,6.9984e+06
 oboe_gmp-gated,die_aspect,1.5
 oboe_gmp-gated,excepted_endpoints,2566
 oboe_gmp-gated,exceptions,12
-oboe_gmp-gated,hold_slack_ns,0.105661
+oboe_gmp-gated,hold_slack_ns,0.121154
 oboe_gmp-gated,max_delays_ns,10
 oboe_gmp-gated,period_ns,10
-oboe_gmp-gated,power_mw,253.238
-oboe_gmp-gated,setup_slack_ns,0.145251
-oboe_gmp-gated,synth_cells,96794
-oboe_gmp-gated,timed_endpoints,159721
-oboe_gmp-gated,wire_length_um,6.70755e+06
+oboe_gmp-gated,power_mw,251.435
+oboe_gmp-gated,setup_slack_ns,0.420696
+oboe_gmp-gated,synth_cells,98187
+oboe_gmp-gated,timed_endpoints,159571
+oboe_gmp-gated,wire_length_um,6.62779e+06
 oboe_gmp-recovery,bench_lane_gbaud,1.25006
 oboe_gmp-recovery,bench_worst_read_to_pin_cycles,32
 oboe_gmp-recovery,cell_area_um2,1.36609e+06
