@@ -128,5 +128,6 @@ every check passed or is listed in signoff/pending`` after 4,109 s, beside the r
 ``make equivalence`` gave EQUIVALENT three times. ``scripts/bench_seeds`` at seeds 1 to 100 on
 ``4fc7de6``: 1,200 of 1,200 runs passed (runs/bench_seeds.rst).
 
-Not run for this release: ``make equivalence`` on ``rel42``'s own build (CI ran it on a build of
-the same commit) and ATPG.
+``make equivalence`` on ``rel42``'s own build after the run: EQUIVALENT three times (the RTL's
+synthesis and its gated copy with the RTL, and the final netlist with the gated synthesis). Not run
+for this release: ATPG, which the project does not have yet.
